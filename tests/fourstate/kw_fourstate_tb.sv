@@ -112,6 +112,8 @@ module kw_fourstate_tb;
   // Switch the rail
   int flops_unknown;
   int sram_bits_unknown;
+  int gates_known;
+  int gates_stray;
   bit rail_on = 0;
   longint rail_on_cycle = -1;
 
@@ -120,24 +122,45 @@ module kw_fourstate_tb;
     rail_on = 0;
     $display("fourstate: rail off at cycle %0d, X forced on %0d outputs of %0d VDD_CMB cells", cycle, REGION_OUTPUTS,
              REGION_CELLS);
-    $display("fourstate:   %0d flop outputs, %0d output bits of %0d SRAMs, %0d outputs of other cells", REGION_FLOPS,
-             REGION_SRAM_BITS, REGION_SRAMS, REGION_OTHER_OUTPUTS);
+    $display("fourstate:   %0d flop outputs, %0d clock gates, %0d output bits of %0d SRAMs, %0d outputs of other cells",
+             REGION_FLOPS, REGION_GATES, REGION_SRAM_BITS, REGION_SRAMS, REGION_OTHER_OUTPUTS);
+  endtask
+
+  // Judge the region's state
+  // Every flop and SRAM output must be unknown until a region clock edge. A gate latch is transparent while the
+  // region clock is low, so it is judged by what it follows rather than counted as state.
+  task automatic check_region_state(input string when, output bit clean);
+    region_count_unknown(flops_unknown, sram_bits_unknown);
+    region_check_gates(gates_known, gates_stray);
+    if (flops_unknown != REGION_FLOPS || sram_bits_unknown != REGION_SRAM_BITS) begin
+      fail($sformatf("%0d of %0d flop outputs and %0d of %0d SRAM output bits are known %s",
+                     REGION_FLOPS - flops_unknown, REGION_FLOPS, REGION_SRAM_BITS - sram_bits_unknown,
+                     REGION_SRAM_BITS, when));
+      region_name_known();
+    end
+    if (gates_stray != 0) begin
+      fail($sformatf("%0d clock gate latches are known %s without following their enable through a low clock",
+                     gates_stray, when));
+      region_name_gates();
+    end
+    clean = (flops_unknown == REGION_FLOPS && sram_bits_unknown == REGION_SRAM_BITS && gates_stray == 0);
   endtask
 
   // Put X into every flop and SRAM before the forces go, so that the region comes up with no state
   task automatic rail_up();
+    bit clean;
     region_deposit();
     region_release();
     rail_on = 1;
     rail_on_cycle = cycle;
     #0;
-    region_count_unknown(flops_unknown, sram_bits_unknown);
-    $display("fourstate: rail on at cycle %0d, X deposited in %0d flops and %0d SRAMs, forces released", cycle,
-             REGION_FLOPS, REGION_SRAMS);
+    $display("fourstate: rail on at cycle %0d, X deposited in %0d flops, %0d gate latches and %0d SRAMs", cycle,
+             REGION_FLOPS, REGION_GATES, REGION_SRAMS);
+    check_region_state("after the release", clean);
     $display("fourstate:   unknown after the release: %0d of %0d flop outputs, %0d of %0d SRAM output bits",
              flops_unknown, REGION_FLOPS, sram_bits_unknown, REGION_SRAM_BITS);
-    if (flops_unknown != REGION_FLOPS || sram_bits_unknown != REGION_SRAM_BITS)
-      fail("part of the region's state is known at power-up");
+    $display("fourstate:   %0d of %0d clock gate latches known, %0d of them not following a known enable", gates_known,
+             REGION_GATES, gates_stray);
   endtask
 
   // Regulator: the rail rises 6 cycles after the request and the acknowledge 6 cycles after the rail
@@ -240,6 +263,17 @@ module kw_fourstate_tb;
     if (rail_on && clamp_open_cycle < 0)
       region_clock_edges++;
 
+  // Keep the region unknown from the release to its first clock edge
+  longint unclocked_cycles = 0;
+  bit unclocked_clean = 1;
+
+  always @(negedge clk) begin
+    if (rail_on && clamp_open_cycle < 0 && region_clock_edges == 0 && unclocked_clean) begin
+      unclocked_cycles++;
+      check_region_state("before the first region clock edge", unclocked_clean);
+    end
+  end
+
   always @(negedge clk) begin
     if (watch) begin
       region_check_clamps(outputs_held, outputs_known, inputs_unknown);
@@ -263,6 +297,12 @@ module kw_fourstate_tb;
         clamp_open_cycle = cycle;
         $display("fourstate: clamps opened at cycle %0d, after %0d region clock cycles with the rail on", cycle,
                  region_clock_edges);
+        region_count_unknown(flops_unknown, sram_bits_unknown);
+        $display("fourstate:   region state checked in %0d cycles before its first clock edge", unclocked_cycles);
+        $display("fourstate:   %0d of %0d flop outputs known when the clamps open", REGION_FLOPS - flops_unknown,
+                 REGION_FLOPS);
+        if (unclocked_cycles == 0)
+          fail("no cycle was checked between the release and the first region clock edge");
         if (ack_rise_cycle < 0)
           fail("the clamps opened before the acknowledge rose");
         if (region_clock_edges < REGION_RESET_CYCLES)
