@@ -7,8 +7,10 @@ crossbar links on the east edge, and APB, power, test, clocks and resets on the 
 the views listed under Views, which ``make handoff`` builds from the routed database and reads back before you get
 them.
 
-The block is not signed off. Every figure below names the run that made it, and the figures of run ``full-3`` are
-to be replaced by those of a later run. Figures that rest on the SRAMs' typical-only views are marked as estimates.
+Every figure below comes from run ``full-7``, the clock-gated layout whose whole sign-off gives SIGNOFF PASS. The
+block is still not signed off, because three of the project's own checks miss on that run: clock skew, starting
+utilization and the four-state simulation. Figures that rest on the SRAMs' typical-only views are marked as
+estimates.
 
 Placing the block
 -----------------
@@ -31,7 +33,7 @@ Placing the block
 
 Place every copy so that its origin lies on the top's 50 um bump grid, because the bump sites are part of the block.
 
-.. list-table:: Pin spans, run ``full-3`` (pin centres, um from the origin)
+.. list-table:: Pin spans, run ``full-7`` (pin centres, um from the origin)
    :header-rows: 1
 
    * - pins
@@ -76,34 +78,31 @@ from the mean clock arrival at the block's registers, not from the ``clk`` pin. 
 registers on these interfaces see their edge at the same time as that mean arrival. The timing models carry the
 insertion delay inside their arcs, so a top timed with them sees it without further setting.
 
-.. list-table:: Clock arrival inside the block, run ``full-3`` (ps after the edge at the pin)
+.. list-table:: Clock arrival inside the block, run ``full-7`` (ps after the edge at the pin)
    :header-rows: 1
 
    * - figure
      - slow corner
      - fast corner
    * - ``clk``: mean arrival at the registers, with the combine side on (the port budgets' reference)
-     - 328.9
-     - 216.7
-   * - ``clk``: mean arrival at the always-on registers, with the combine side off
-     - 361.4
-     - 241.1
-   * - ``clk``: earliest and latest register in the timing model (``func``)
-     - 244.2 to 380.1
-     - 171.8 to 271.5
+     - 270.7
+     - 189.4
+   * - ``clk``: mean arrival at the registers that run with the combine side off
+     - 270.8
+     - 190.6
    * - ``clk``: latest sink, SRAM clock pins included (``scripts/clock_tree_check.py``)
-     - 425.8
-     - 292.1
+     - 345.2
+     - 247.8
    * - ``clk``: skew over registers and SRAM clock pins
-     - 140.7
-     - 108.7
+     - 125.6
+     - 99.3
    * - ``pclk``: mean arrival at the registers
-     - 66.9
-     - 42.7
+     - 84.1
+     - 52.9
 
-The specification asks for at most 350 ps of insertion delay and 80 ps of skew. Run ``full-3`` misses both, and the
-mean arrival moves by 32.5 ps at the slow corner when the combine side is off, because the region's registers then
-take no part in it.
+The specification asks for at most 350 ps of insertion delay and 80 ps of skew. Run ``full-7`` meets the insertion
+delay and misses the skew. When the combine side is off, the mean arrival moves by 0.1 ps at the slow corner and
+1.2 ps at the fast corner.
 
 Port budgets
 ------------
@@ -151,7 +150,7 @@ Seen at the ``clk`` pin, the timing models give the following worst arcs for a t
 clock at the pin. Inputs must be held for a long time after the edge because the block's registers are clocked one
 insertion delay after it.
 
-.. list-table:: Worst model arcs of mode ``func``, run ``full-3`` (ps; clock-to-output at 5 fF)
+.. list-table:: Worst model arcs of mode ``func``, run ``full-7`` (ps; clock-to-output at 5 fF)
    :header-rows: 1
 
    * - interface
@@ -162,40 +161,50 @@ insertion delay after it.
      - hold, fast
      - clock-to-output, fast
    * - ``src_in_*``
-     - 179.0
-     - 230.4
-     - 469.7
-     - 75.5
-     - 172.5
-     - 302.1
+     - 193.0
+     - 221.8
+     - 418.9
+     - 65.3
+     - 156.7
+     - 265.2
    * - ``src_out_*``
-     - 196.7
-     - 189.9
-     - 571.8
-     - 76.0
-     - 153.5
-     - 361.9
+     - 227.9
+     - 146.5
+     - 496.7
+     - 80.4
+     - 133.2
+     - 310.6
    * - ``xbar_tx_*``
-     - -157.8
-     - 199.4
-     - 607.0
-     - -131.8
-     - 157.4
-     - 389.9
+     - -114.5
+     - 159.3
+     - 507.0
+     - -113.9
+     - 140.6
+     - 335.7
    * - ``xbar_rx_*``
-     - 71.0
-     - 207.0
-     - 427.9
-     - 1.8
-     - 165.9
-     - 288.3
+     - 57.9
+     - 160.3
+     - 400.2
+     - 2.8
+     - 131.5
+     - 263.6
+   * - ``irq``, ``pmu_cmb_req``
+     -
+     -
+     - 407.8
+     -
+     -
+     - 265.9
    * - ``apb_*`` (``pclk``)
-     - 241.5
-     - -19.5
-     - 173.4
-     - 119.5
-     - -0.3
-     - 98.8
+     - 192.5
+     - -1.1
+     - 198.9
+     - 94.7
+     - 11.0
+     - 112.5
+
+The models of mode ``func_cmb_off`` give the same figures, except a fast-corner setup of 58.9 ps at ``src_in_*``.
+These arcs include the SRAM paths behind the ports, so they are estimates.
 
 Supplies, bumps and IR drop
 ---------------------------
@@ -206,19 +215,19 @@ Supplies, bumps and IR drop
    * - supply
      - feeds
      - bumps
-     - peak load, run ``full-3``
+     - peak load, run ``full-7``
    * - VDD
      - the always-on band along the south edge and the two columns
      - 3 (A2, D1, D3)
-     - 26.7 mA
+     - 25.7 mA
    * - VDD_CMB
      - the combine region, switched by the board regulator
      - 5 (B2, C1, C3, D2, E2), all over the region
-     - 88.0 mA
+     - 80.3 mA
    * - VSS
      - both, joined in metal inside the block
-     - 7
-     - 114.7 mA
+     - 7 (A1, A3, B1, B3, C2, E1, E3)
+     - 106.0 mA
 
 The bump map (``bump_map.csv``) gives each site's name, centre, net and pad width (16 um) on the 50 um grid. Rows A
 to E run from south to north and columns 1 to 3 from west to east. Connect each bump to its own net only. VDD_CMB
@@ -227,10 +236,10 @@ must not be tied to VDD anywhere in the top or the package.
 The specification's limit is a static drop of 3% of the supply at 1.25 times peak load on each rail, which is 2.4% at
 peak load. The block is signed against the whole of it, so it leaves nothing for the package and the top, whose drops
 add to its own. If the top needs a share, agree it and give the block the rest as its limit before the block is
-signed off. With the figures below, the block's worst rail reaches 2.33% at 1.25 times peak load, which would leave
-0.67 points.
+signed off. With the figures below, the block's worst rail (VDD) reaches 2.50% at 1.25 times peak load, which would
+leave 0.50 points.
 
-.. list-table:: Static drop at peak load (80.27 mW at the typical corner, 0.70 V), run ``full-3``, estimates
+.. list-table:: Static drop at peak load (74.22 mW at the typical corner, 0.70 V), run ``full-7``, estimates
    :header-rows: 1
 
    * - rail
@@ -239,27 +248,26 @@ signed off. With the figures below, the block's worst rail reaches 2.33% at 1.25
      - at
      - map
    * - VDD
-     - 12.37 mV
-     - 1.77%
-     - (94.4, 58.0) um
-     - own analysis
+     - 13.97 mV
+     - 2.00%
+     - (94.6, 58.6) um
+     - sign-off
    * - VDD_CMB
-     - 13.01 mV
-     - 1.86%
-     - (94.4, 176.8) um
+     - 13.26 mV
+     - 1.89%
+     - (133.5, 203.8) um
      - sign-off
    * - VSS
-     - 12.69 mV
-     - 1.81%
-     - (94.6, 186.3) um
-     - own analysis
+     - 10.92 mV
+     - 1.56%
+     - (94.8, 192.8) um
+     - sign-off
 
-Sign-off measured only VDD_CMB on run ``full-3``, because the region clock gate's supply pins were cut off from the
-grid. ``make handoff`` therefore solves all three rails itself with OpenROAD's
-``analyze_power_grid``, fed from the bump pads of the bump map, with each instance's power from sign-off's peak window
-and the SRAMs at the specification's power. It takes sign-off's map for a rail where sign-off wrote one. On VDD_CMB
-the own analysis read 12.71 mV against sign-off's 13.01 mV, because it feeds each pad over all its M9 nodes rather
-than at nine points. The gate's two cut-off pins are left out of the own maps and listed with them.
+``make handoff`` also solves all three rails itself with OpenROAD's ``analyze_power_grid``, fed from the bump pads of
+the bump map, with each instance's power from sign-off's peak window and the SRAMs at the specification's power. It
+takes sign-off's map for a rail where sign-off wrote one, which on run ``full-7`` is every rail. The own analysis read
+13.63, 12.95 and 10.55 mV, 0.3 to 0.4 mV below sign-off, because it feeds each pad over all its M9 nodes rather than
+at a few points. Every supply pin of run ``full-7`` is reached by the grid.
 
 Power-up and power-down
 -----------------------
@@ -356,13 +364,46 @@ The block has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Bits 0 to 1
 (Scan) gives their lengths. The region's chains leave the region through its clamps. Test a copy as follows:
 
 #. Set ``scan_mode``. It opens every clock gate, passes the clamps, releases the region reset and forces
-   ``pmu_cmb_req`` high.
+   ``pmu_cmb_req`` high, whatever state the power controller is in.
 #. Wait until the regulator has raised ``pmu_cmb_ack``, so that VDD_CMB is on.
 #. Raise ``scan_en`` and shift at 100 MHz on both ``clk`` and ``pclk``, with the tester's 4 ns budget on every port.
 #. Lower ``scan_mode`` and reset the block with ``rst_n`` before functional use. ``pmu_cmb_req`` then follows the
    controller again, and the regulator may cut VDD_CMB.
 
 Only shift is constrained (mode ``scan_shift``). Capture at speed is not covered by the views.
+
+Every mode holds ``scan_en`` constant, so sign-off does not time its change. ``make handoff`` times it on the netlist
+and each corner's SPEF, with ``scan_en`` driven by a ``BUFx2_ASAP7_75t_R``, both clocks at 10 ns and propagated, and
+no uncertainty or derate. The enable tree has one branch for each supply region.
+
+.. list-table:: Arrival of a ``scan_en`` change at the test enables, run ``full-7`` (ps after the change at the pin)
+   :header-rows: 1
+
+   * - enables
+     - count
+     - slow corner
+     - fast corner
+   * - always-on scan flops
+     - 2,109
+     - 162.8 to 325.0
+     - 94.2 to 213.5
+   * - always-on clock gates
+     - 116
+     - 173.1 to 309.9
+     - 101.4 to 200.0
+   * - region scan flops
+     - 9,528
+     - 266.0 to 452.3
+     - 154.4 to 300.1
+   * - region clock gates
+     - 958
+     - 176.8 to 445.7
+     - 104.9 to 293.8
+
+Change ``scan_en`` at least 115.4 ps after a ``clk`` edge at the pin (the worst hold slack at the test enables, slow
+corner, always-on flops; 101.2 ps at the fast corner), and no later than 9,730.9 ps after it (the worst setup slack,
+slow corner). Add the tester's own uncertainty to both. Within that window the change reaches every test enable
+before the next edge, so no idle cycle is needed after a change of ``scan_en`` at the 100 MHz shift rate.
 
 In scan shift, time the kit's ICG cells without the enable condition on their clock arc
 (``when : "(ENA) + (!ENA * SE)"``). With it, OpenSTA passes no edge through a gate whose ``SE`` is held at 1 and
@@ -378,13 +419,12 @@ run that judged it, into a folder of the build tree that is never committed:
 
 .. code-block:: sh
 
-   make handoff FLOW_VARIANT=full3 HANDOFF_OUT=build/handoff_dev SIGNOFF_OUT=build/signoff/full3
+   make handoff -j2 FLOW_VARIANT=full7 HANDOFF_OUT=build/handoff_full7 SIGNOFF_OUT=build/signoff/full7b
 
 ``FLOW_VARIANT`` defaults to ``base``, ``HANDOFF_OUT`` to ``build/handoff`` and ``SIGNOFF_OUT`` to
 ``build/signoff/kwango_moe``. The make stops at once when the sign-off output did not judge this very database (by
 the hashes of ``6_final.odb`` and ``6_final.gds`` in its ``report.json``). Every OpenROAD and OpenSTA session runs one
-thread, and ``make -j2`` runs two at a time. Each session stayed under 1.6 GB on run ``full-4``, and the whole target
-took 8 minutes at ``-j2``.
+thread, and ``make -j2`` runs two at a time. The whole target took about 12 minutes at ``-j2`` on run ``full-7``.
 
 .. list-table::
    :header-rows: 1
@@ -438,36 +478,40 @@ Sign-off times each corner in a session of its own, and picks the register at th
 different registers, because the tree's delays do not scale alike on every branch. An SDC names one register for
 each port delay, and the timer takes that register's arrival at every corner it loads, so no single file gives
 sign-off's slack at both corners. There is therefore one SDC for each mode and corner, and the files of one mode
-differ only in the ``clk`` register. Time each corner with its own file. In a tool that pairs one constraint mode
-with several corners, define one mode for each file. On run ``full-4`` the registers were:
+differ only in the reference registers. Time each corner with its own file. In a tool that pairs one constraint
+mode with several corners, define one mode for each file. On run ``full-7`` the registers were:
 
-.. list-table:: Reference registers of the ``clk`` port budgets, run ``full-4``
+.. list-table:: Reference registers of the port budgets, run ``full-7``
    :header-rows: 1
 
    * - mode
      - slow corner
      - fast corner
-   * - ``func``, ``scan_shift``
-     - ``u_cmb/u_matcher.op_valid[0]$_SDFFE_PP0P_``
-     - ``u_parser.g_slice[3].skid_q[48]$_DFFE_PP_``
-   * - ``func_cmb_off``
-     - ``u_replicator.g_tx_data[0].data_q[56]$_SDFFE_PP0P_``
-     - ``u_replicator.g_tx_data[0].data_q[60]$_SDFFE_PP0P_``
+   * - ``func``, ``scan_shift`` (``clk``)
+     - ``u_replicator.g_tx_data[0].data_q[59]$_SDFFE_PP0P_``
+     - ``u_cmb/g_bank[3].u_acc_bank.write_pipe_valid[0]$_SDFF_PP0_``
+   * - ``func_cmb_off`` (``clk``)
+     - ``u_parser.g_slice[1].skid_q[2]$_DFFE_PP_``
+     - ``u_replicator.g_tx_data[3].data_q[2]$_SDFFE_PP0P_``
+   * - every mode (``pclk``)
+     - ``u_apb.apb_prdata[4]$_SDFFE_PP0P_``
+     - ``u_apb.apb_prdata[0]$_SDFFE_PP0P_``
 
-The ``pclk`` budgets count from ``u_apb.apb_prdata[22]$_SDFFE_PP0P_`` in every file. One file per mode, with the
-register chosen with both corners loaded, moved the worst slack by up to 3.76 ps on the same run (``func``, fast
-corner, setup).
+On run ``full-4``, one file per mode, with the register chosen with both corners loaded, moved the worst slack by up
+to 3.76 ps (``func``, fast corner, setup).
 
-The abstract's supply pins are the M9 straps alone. In the routed database of run ``full-4``, VSS also has 32 short
+The abstract's supply pins are the M9 straps alone. In the routed database, VSS also has 32 short
 pins on M5 where the grid's M5 straps end at the north and south edges, and the GDS carries a VSS label on M5 at
 (1.632, 0.012) um. The abstract leaves them out, and they lie under its M5 obstruction. Connect VSS only at its M9
 pins.
 
-The timing models are written from each mode and corner's SDC without drivers, port delays and derates. A driving cell would be
-counted into every arc, and the top brings its own drivers and derates. Derate the model's arcs in the top as you
-derate its own cells. The supplies are ``pg_pin`` groups. Each model gives an output one clock-to-output delay, the
-latest, which the top also uses for hold, and it scales the output's drive with the load but not the port wire's
-resistance. Scan shift has no model, so time it on the netlist.
+Each timing model is written in a session that loads its own corner's Liberty files and SPEF alone. With both
+corners loaded, ``write_timing_model`` gives the fast model the slow corner's clock-to-output, which hides hold misses
+at the top. The models are written from each mode and corner's SDC without driving cells, input transitions, port
+delays and derates. A driving cell on ``clk`` would be counted into every arc, and the top brings its own drivers and
+derates. Derate the model's arcs in the top as you derate its own cells. The supplies are ``pg_pin`` groups. Each
+model gives an output one clock-to-output delay, the latest, which the top also uses for hold, and it scales the
+output's drive with the load but not the port wire's resistance. Scan shift has no model, so time it on the netlist.
 
 Read-back
 ~~~~~~~~~
@@ -480,20 +524,28 @@ missing or unreadable view, and on every item below that is not met:
   edge and layer, the supplies are on M9 alone, every bump lands on a pin of its net, and M1 to M9 are obstructed
   over the whole outline.
 * OpenROAD reads the four timing models, each with every signal port and no other pin.
+* No model's constraints hold a driving cell or an input transition. At 5 fF, the fast model's clock-to-output is at
+  most 0.85 of the slow model's at every output of each mode, and each model's clock-to-output at the probed outputs
+  agrees with the flat block's latest arrival at the same corner within 10 ps. On run ``full-7``, a fast model
+  written with both corners loaded failed both items, with ratios up to 1.065 and 444.9 ps against the block's
+  286.6 ps at ``src_in_ready``.
 * The netlist has VDD, VDD_CMB and VSS as ports, every instance has VSS, every instance of ``u_cmb`` has VDD_CMB and
   every clamp VDD, as the UPF's domains need.
 * Every port delay of each mode and corner's SDC counts from the register that sign-off's constraints as read name
   for that mode and corner.
 * OpenSTA reads the netlist, each corner's SPEF and the SDC of that mode and corner alone, for all six pairs. The SDC
-  must read without a message, every driver with a load must be annotated, ``check_setup`` must find nothing beyond
-  the supply ports, the asynchronous inputs (whose bound is then checked) and, in ``func_cmb_off``, the region held
-  off. The worst setup and hold slack must agree with sign-off's ``report.json`` within 1 ps.
+  must read without a message, every driver with a load must be annotated, and ``check_setup`` must find nothing
+  beyond the supply ports and the asynchronous inputs (whose bound is then checked). In ``func_cmb_off`` it may also
+  find the registers held off, which are the region's and those behind the clock gates that the mode's constants
+  hold shut, and the scan inputs that those registers drive. No clock gate may be held shut in the other modes. The
+  worst setup and hold slack must agree with sign-off's ``report.json`` within 1 ps.
 * OpenSTA times a top that holds one timing model, and the flat block, under the same constraints with zero delay
   outside, at 22 ports of every interface. The model's slack must agree with the block's within 2 ps at inputs, and
   within 10 ps for setup and 25 ps for hold at outputs, where it reads optimistic for the reasons above.
+* OpenSTA times ``scan_en`` to the test enable of every scan flop and clock gate in the netlist, at both corners.
 * The IR table has every bump site, and no supply pin is left out of the maps.
 
-.. list-table:: Read-back of run ``full-4`` against its sign-off output (ps)
+.. list-table:: Read-back of run ``full-7`` against its sign-off output (ps)
    :header-rows: 1
 
    * - mode, corner
@@ -502,48 +554,51 @@ missing or unreadable view, and on every item below that is not met:
      - hold, OpenSTA
      - hold, sign-off
    * - ``func``, slow
-     - 18.53
-     - 18.53
-     - 16.36
-     - 16.36
+     - 32.16
+     - 32.16
+     - 16.49
+     - 16.49
    * - ``func``, fast
-     - 279.36
-     - 279.36
-     - -1.13
-     - -1.13
+     - 305.07
+     - 305.07
+     - 0.44
+     - 0.44
    * - ``func_cmb_off``, slow
-     - 6.94
-     - 6.94
-     - 36.52
-     - 36.52
+     - 56.38
+     - 56.38
+     - 19.05
+     - 19.05
    * - ``func_cmb_off``, fast
-     - 257.99
-     - 257.99
-     - 8.93
-     - 8.93
+     - 304.89
+     - 304.89
+     - 0.98
+     - 0.98
    * - ``scan_shift``, slow
-     - 716.99
-     - 716.99
-     - 16.36
-     - 16.36
+     - 675.73
+     - 675.74
+     - 16.49
+     - 16.49
    * - ``scan_shift``, fast
-     - 928.96
-     - 928.96
-     - -1.13
-     - -1.13
+     - 908.52
+     - 908.52
+     - 0.44
+     - 0.44
 
-On run ``full-4`` the model agreed with the flat block exactly at every probed input. At outputs it read up to
-7.44 ps optimistic for setup (``xbar_tx_tag[4]``, fast corner) and up to 22.08 ps for hold (``pmu_cmb_req``, slow
-corner). Keep that margin at the block's outputs, or time the top flat with the netlist and the SPEF.
+On run ``full-7`` the model agreed with the flat block within 0.01 ps at every probed input. At outputs it read up
+to 6.40 ps optimistic for setup (``src_in_ready``, fast corner) and up to 22.74 ps for hold (``xbar_tx_tag[4]``, slow
+corner), 2.26 ps inside the tolerance. Keep that margin at the block's outputs, or time the top flat with the
+netlist and the SPEF. The fast models' latest ``clk`` clock-to-output is 399.6 ps in ``func`` against 633.5 ps slow,
+and no output's fast figure is above 0.702 of its slow one. In ``func_cmb_off``, 31 clock gates are held shut: the
+region gate, and the four gates of the 256 ``u_result_out`` registers with their leaf copies, whose enables are
+constant while the result bus is clamped.
 
-The read-back of run ``full-4`` passes all 300 items. Its sign-off output is not a pass, so the views carry that
-run's misses (among them a hold slack of -1.13 ps at the fast corner), which the table above shows as sign-off
-found them.
+The read-back of run ``full-7`` passes all 320 items.
 
 Estimates
 ---------
 
-The SRAMs have only a typical Liberty view. Their arcs inside both corners' timing models, the slack figures above
-and the SRAM part of the power and drop figures are therefore estimates. The SRAMs' power is the specification's
-figure for each, which sign-off adds to their Liberty power, except the register file, whose Liberty power alone
-already exceeds it.
+The SRAMs have only a typical Liberty view. Their arcs inside both corners' timing models, the model arcs and slack
+figures above and the SRAM part of the power and drop figures are therefore estimates. The clock arrival at the SRAM
+clock pins uses their typical pin capacitance at both corners. The SRAMs' power is the specification's figure for
+each, which sign-off adds to their Liberty power, except the register file, whose Liberty power alone already
+exceeds it.

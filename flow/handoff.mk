@@ -48,7 +48,8 @@ HANDOFF_VIEWS = $(HANDOFF_OUT)/kwango_moe.gds $(HANDOFF_OUT)/kwango_moe.lef $(HA
 HANDOFF_READBACK = $(HANDOFF_CHECKS)/gds.txt $(HANDOFF_CHECKS)/views.txt \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/timing_$(mode)_$(corner).txt)) \
   $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(HANDOFF_CHECKS)/arcs_block_$(mode)_$(corner).txt $(HANDOFF_CHECKS)/arcs_model_$(mode)_$(corner).txt))
+    $(HANDOFF_CHECKS)/arcs_block_$(mode)_$(corner).txt $(HANDOFF_CHECKS)/arcs_model_$(mode)_$(corner).txt)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/scan_enable_$(corner).txt)
 
 .PHONY: handoff handoff-views handoff-check
 # Keep the models' constraints, which the timing models were written from
@@ -192,4 +193,13 @@ $(HANDOFF_CHECKS)/arcs_model_%.txt: $(HANDOFF_OUT)/kwango_moe_%.lib $(HANDOFF_WO
 	  $(HANDOFF_STA) flow/scripts/handoff_arcs.tcl > $(HANDOFF_WORK)/logs/handoff_arcs_model_$*.log 2>&1; \
 	  grep "^handoff: " $(HANDOFF_WORK)/logs/handoff_arcs_model_$*.log; \
 	  grep -q "^handoff: ports probed" $(HANDOFF_WORK)/logs/handoff_arcs_model_$*.log
+	mv $@.part $@
+
+# Time a change of scan_en to every test enable at each corner
+$(HANDOFF_CHECKS)/scan_enable_%.txt: $(HANDOFF_OUT)/kwango_moe.v $(HANDOFF_SPEFS) $(HANDOFF_SEQ_LIBS)
+	KW_HANDOFF_CORNER=$* KW_HANDOFF_LIBS="$(call handoff_libs,$*)" KW_HANDOFF_NETLIST=$(HANDOFF_OUT)/kwango_moe.v \
+	  KW_HANDOFF_SPEF=$(HANDOFF_OUT)/kwango_moe_$*.spef KW_HANDOFF_REPORT=$@.part \
+	  $(HANDOFF_STA) flow/scripts/handoff_scan_enable.tcl > $(HANDOFF_WORK)/logs/handoff_scan_enable_$*.log 2>&1; \
+	  grep "^handoff: " $(HANDOFF_WORK)/logs/handoff_scan_enable_$*.log; \
+	  grep -q "^handoff: scan enable timed" $(HANDOFF_WORK)/logs/handoff_scan_enable_$*.log
 	mv $@.part $@

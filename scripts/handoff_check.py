@@ -14,6 +14,11 @@ SLACK_TOLERANCE_PS = 1.0
 # clock-to-output delay, the latest, for hold too, and scales its drive by the load without the port wire's
 # resistance, so an output reads a few ps optimistic for setup and up to the spread of its paths for hold.
 ARC_TOLERANCE_PS = {"input setup": 2.0, "input hold": 2.0, "output setup": 10.0, "output hold": 25.0}
+# Output load of the constraints, at which the models' clock-to-output delays are compared
+MODEL_LOAD_FF = 5.0
+# The fast corner's clock-to-output is about 0.7 of the slow corner's. A fast model written with both corners loaded
+# read 0.96 to 1.06 of the slow one, below it at most outputs, so "below the slow model" alone does not catch it.
+MODEL_CORNER_RATIO = 0.85
 SIGNAL_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
 SUPPLY_LAYER = "M9"
 OBSTRUCTED = [f"M{level}" for level in range(1, 10)]
@@ -246,9 +251,10 @@ def port_references(path):
     return references
 
 
-def setup_findings(log, bounded, region_off):
+def setup_findings(log, bounded, region_off, held):
     """check_setup's findings, less the supply ports of the netlist, the asynchronous inputs' own items and, where
-    the mode holds the region's clock off, the region's registers"""
+    the mode holds the region's clock off, the region's registers and those behind clock gates that the mode holds
+    shut, with the scan inputs that they drive"""
     lines = log_between(log, "handoff: check_setup", "handoff: check_setup done")
     if lines is None:
         return ["no check_setup report in the log"]
@@ -266,7 +272,8 @@ def setup_findings(log, bounded, region_off):
         name = line.strip()
         unconstrained = "unconstrained endpoints" in heading
         expected = (name in supplies or name in bounded or (unconstrained and "stage1_q" in name)
-                    or (unconstrained and region_off and name.startswith("u_cmb/")))
+                    or (unconstrained and region_off and (name.startswith("u_cmb/") or name in held
+                                                          or name.rsplit("/", 1)[0] in held)))
         if not expected:
             findings.append(f"{heading} {name}")
     return findings
@@ -312,9 +319,19 @@ def check_timing(arguments, checker):
                           + ", ".join(f"{name} {value if value == 'none' else f'{float(value):.1f} ps'}"
                                       for name, value in bounded.items()) + ")")
             region_off = mode in arguments.region_off_modes
-            findings = setup_findings(log, bounded, region_off)
+            held = set(fields.get("held_registers", [""])[1:]) | set(fields.get("held_scan_inputs", [""])[1:])
+            if "held_gates" not in fields:
+                checker.check(False, f"{stem}: no list of clock gates held shut in {path}")
+            elif region_off:
+                checker.say(f"  info  {stem}: {fields['held_gates'][0]} clock gates held shut by the mode, with "
+                            f"{fields['held_registers'][0]} cells behind them (registers, gate copies and clock loads) and "
+                            f"{fields['held_scan_inputs'][0]} scan inputs that those drive")
+            else:
+                checker.check(fields["held_gates"][0] == "0", f"{stem}: no clock gate is held shut by the mode "
+                              f"({fields['held_gates'][0]}: {' '.join(fields['held_gates'][1:4])})")
+            findings = setup_findings(log, bounded, region_off, held)
             checker.check(not findings, f"{stem}: check_setup finds nothing beyond the supply ports, the "
-                          "asynchronous inputs" + (" and the region held off" if region_off else "")
+                          "asynchronous inputs" + (" and the registers held off" if region_off else "")
                           + (f" ({len(findings)}, first: {findings[0]})" if findings else ""))
             unannotated = int(fields["unannotated"][0])
             checker.check(unannotated == 0, f"{stem}: every driver with a load is annotated from the SPEF"
@@ -371,6 +388,119 @@ def check_arcs(arguments, checker):
                 + ", ".join(f"{kind} {value:.2f}" for kind, value in worst.items()))
 
 
+def table_at(index, values, load):
+    """A one-dimensional Liberty table read at one load, linear between its points and beyond its ends"""
+    if not index:
+        return values[0]
+    for low in range(len(index) - 1):
+        if load <= index[low + 1] or low == len(index) - 2:
+            share = (load - index[low]) / (index[low + 1] - index[low])
+            return values[low] + share * (values[low + 1] - values[low])
+
+
+def clock_to_output(path, load):
+    """The latest clock-to-output delay of every output of a timing model, by clock and output"""
+    text = open(path).read()
+    delays = {}
+    for chunk in text.split('pin("')[1:]:
+        name = chunk[:chunk.index('"')]
+        direction = re.search(r"direction : (\w+);", chunk)
+        if not direction or direction.group(1) != "output":
+            continue
+        for arc in chunk.split("timing() {")[1:]:
+            kind = re.search(r'related_pin : "(\w+)";\s*timing_type : (\w+);', arc)
+            if not kind or kind.group(2) != "rising_edge":
+                continue
+            latest = None
+            for table in re.finditer(r'cell_(rise|fall)\(\w+\) \{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]*)"\)', arc):
+                index = [float(value) for value in table.group(2).split(",")] if table.group(2) else []
+                values = [float(value) for value in table.group(3).split(",")]
+                if index and len(index) != len(values):
+                    raise ValueError(f"unparsed delay table of {name} in {path}")
+                delay = table_at(index, values, load)
+                latest = delay if latest is None else max(latest, delay)
+            if latest is None:
+                raise ValueError(f"no delay table in the clock arc of {name} in {path}")
+            delays[(kind.group(1), name)] = latest
+    return delays
+
+
+def check_models(arguments, checker):
+    checker.say(f"timing models of each corner (clock-to-output at {MODEL_LOAD_FF:g} fF)")
+    work = os.path.join(arguments.out, "work")
+    for mode in arguments.model_modes:
+        for corner in arguments.corners:
+            path = os.path.join(work, f"kwango_moe_{mode}_{corner}_model.sdc")
+            found = [line.split()[0] for line in open(path)
+                     if line.split() and line.split()[0] in ("set_driving_cell", "set_input_transition")]
+            checker.check(not found, f"{mode}_{corner}: the model was written without a driving cell or input "
+                          "transition on any port" + (f" ({len(found)} found, first {found[0]})" if found else ""))
+
+        # Compare the corners' models, because a session with both corners loaded gives the fast model the slow
+        # corner's clock-to-output
+        if not {"slow", "fast"} <= set(arguments.corners):
+            checker.check(False, f"{mode}: no slow and fast models to compare")
+            continue
+        slow, fast = (clock_to_output(os.path.join(arguments.out, f"kwango_moe_{mode}_{corner}.lib"), MODEL_LOAD_FF)
+                      for corner in ("slow", "fast"))
+        checker.check(slow and set(slow) == set(fast), f"{mode}: both models have a clock-to-output arc at the same "
+                      f"{len(slow)} outputs")
+        common = sorted(set(slow) & set(fast))
+        slower = [key for key in common if fast[key] > MODEL_CORNER_RATIO * slow[key]]
+        ratio, key = max((fast[key] / slow[key], key) for key in common) if common else (0.0, ("", "none"))
+        latest = ", ".join(f"{clock} slow {max(slow[k] for k in common if k[0] == clock):.1f} ps, fast "
+                           f"{max(fast[k] for k in common if k[0] == clock):.1f} ps"
+                           for clock in sorted({clock for clock, _ in common}))
+        checker.check(common and not slower, f"{mode}: the fast model's clock-to-output is at most {MODEL_CORNER_RATIO:g} "
+                      f"of the slow model's at every output (latest {latest}; largest ratio {ratio:.3f} at {key[1]})"
+                      + (f": {len(slower)} are not, first {slower[0][1]} fast {fast[slower[0]]:.1f} ps, slow "
+                         f"{slow[slower[0]]:.1f} ps" if slower else ""))
+
+        # Compare each model's clock-to-output with the flat block's own arrival at the probed outputs
+        for corner in arguments.corners:
+            stem = f"{mode}_{corner}"
+            rows = []
+            for view in ("block", "model"):
+                report = os.path.join(work, "check", f"arcs_{view}_{stem}.txt")
+                rows.append({words[1]: words for words in (line.split() for line in open(report))
+                             if words and words[0] == "port" and words[2] == "output"})
+            block, model = rows
+            outputs = sorted(set(block) & set(model))
+            if not outputs or any(len(rows[view][name]) < 7 for view in (0, 1) for name in outputs):
+                checker.check(False, f"{stem}: no output arrival in the probe reports")
+                continue
+            differences = []
+            for name in outputs:
+                if "none" in (block[name][5], model[name][5]):
+                    differences.append((float("inf"), name, block[name][5], model[name][5]))
+                else:
+                    differences.append((abs(float(model[name][5]) - float(block[name][5])), name, block[name][5],
+                                        model[name][5]))
+            largest = max(differences)
+            tolerance = ARC_TOLERANCE_PS["output setup"]
+            checker.check(largest[0] <= tolerance, f"{stem}: the model's clock-to-output agrees with the flat block's "
+                          f"latest arrival within {tolerance:g} ps at all {len(outputs)} probed outputs (largest "
+                          f"difference at {largest[1]}: block {largest[2]} ps, model {largest[3]} ps)")
+
+
+def check_scan_enable(arguments, checker, text):
+    checker.say("scan enable latency, as OpenSTA timed it")
+    expected = len(re.findall(r"^\s*(?:SDFH|ICG)\w*\s", text, re.M))
+    for corner in arguments.corners:
+        path = os.path.join(arguments.out, "work", "check", f"scan_enable_{corner}.txt")
+        if not checker.check(os.path.isfile(path), f"{corner}: scan_en timed to its enables ({path})"):
+            continue
+        groups = {words[1]: words for words in (line.split() for line in open(path)) if words and words[0] == "group"}
+        count = sum(int(words[2]) for words in groups.values())
+        checker.check(count == expected and expected > 0, f"{corner}: scan_en reaches all {expected} test enables of "
+                      f"the netlist's scan flops and clock gates ({count} timed)")
+        for name, words in sorted(groups.items()):
+            fields = dict(zip(words[3::2], words[4::2]))
+            checker.say(f"  info  {corner} {name}: {words[2]} enables, arrival {fields['earliest_ps']} to "
+                        f"{fields['latest_ps']} ps, setup slack {fields['setup_ps']} ps, hold slack {fields['hold_ps']} "
+                        "ps from an edge at the pin")
+
+
 def check_ir(arguments, checker, bumps):
     checker.say("IR maps")
     table = os.path.join(arguments.out, "ir", "ir_drop_by_site.csv")
@@ -421,6 +551,8 @@ def main():
                      lambda: check_netlist(arguments, checker, netlist()[1]),
                      lambda: check_timing(arguments, checker),
                      lambda: check_arcs(arguments, checker),
+                     lambda: check_models(arguments, checker),
+                     lambda: check_scan_enable(arguments, checker, netlist()[1]),
                      lambda: check_ir(arguments, checker, bumps())):
             try:
                 step()

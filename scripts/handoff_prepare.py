@@ -9,7 +9,8 @@ import re
 import sys
 
 # Port constraints that the timing model leaves to the top
-MODEL_DROPS = ("set_input_delay", "set_output_delay", "set_driving_cell", "set_timing_derate")
+# Leave out input transitions with the driving cells, because either one on clk enters every arc of the model.
+MODEL_DROPS = ("set_input_delay", "set_output_delay", "set_driving_cell", "set_input_transition", "set_timing_derate")
 
 
 def sha256(path):

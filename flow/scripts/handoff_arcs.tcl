@@ -37,23 +37,32 @@ foreach {name clock} $probes {
   }
 }
 
-# Report the worst setup and hold slack through each port
+# Report the worst setup and hold slack through each port, and at an output the data arrival of each
+# The arrival at an output is the clock-to-output seen from the ideal edge at the clk pin.
 set report [open $::env(KW_HANDOFF_REPORT) w]
 foreach {name clock} $probes {
   set port [get_ports $name]
   set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
   set line "port $name [get_property $port direction]"
+  set arrivals ""
   foreach check {max min} {
     set worst ""
+    set arrival ""
     foreach path [find_timing_paths $side $port -path_delay $check -group_path_count 1 -endpoint_path_count 1] {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
+        set arrival [expr {[$path data_arrival_time] * 1e12}]
       }
     }
     append line " " [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
+    if {$side eq "-from"} {
+      append arrivals " -"
+    } else {
+      append arrivals " " [expr {$arrival eq "" ? "none" : [format %.2f $arrival]}]
+    }
   }
-  puts $report $line
+  puts $report "$line$arrivals"
 }
 close $report
 puts "handoff: ports probed"

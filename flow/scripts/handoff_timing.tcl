@@ -26,6 +26,50 @@ puts "handoff: check_setup"
 check_setup -verbose
 puts "handoff: check_setup done"
 
+# List the clock gates that the mode's constants hold shut, the registers behind them and the scan inputs they drive
+# In func_cmb_off the region gate and the result registers' gates get constant enables, so the registers behind
+# them and the scan inputs that they drive are as untimed as the region itself.
+set held_gates {}
+set held_registers {}
+set held_scan_inputs {}
+foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+  set input [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  if {[llength [get_property $input clocks]] == 0 || [llength [get_property $output clocks]] > 0} {
+    continue
+  }
+  lappend held_gates [get_full_name $gate]
+  set nets [get_nets -of_objects $output]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {[string match {BUF*} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects $outputs]
+        continue
+      }
+      lappend held_registers [get_full_name $cell]
+
+      # Follow the outputs through hold and wire buffers to the scan inputs
+      set data_nets [get_nets -quiet -of_objects $outputs]
+      while {[llength $data_nets] > 0} {
+        set data_net [lindex $data_nets 0]
+        set data_nets [lrange $data_nets 1 end]
+        foreach data_load [get_pins -quiet -of_objects $data_net -filter "direction == input"] {
+          set data_cell [get_cells -of_objects $data_load]
+          if {[regexp {^(BUF|HB)} [get_property $data_cell ref_name]]} {
+            lappend data_nets [get_nets -of_objects [get_pins -of_objects $data_cell -filter "direction == output"]]
+          } elseif {[get_property $data_load lib_pin_name] eq "SI"} {
+            lappend held_scan_inputs [get_full_name $data_load]
+          }
+        }
+      }
+    }
+  }
+}
+
 # List the drivers that the SPEF leaves unannotated although their nets have loads
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -47,6 +91,10 @@ set report [open $::env(KW_HANDOFF_REPORT) w]
 puts $report "setup_ps [sta::worst_slack -max]"
 puts $report "hold_ps [sta::worst_slack -min]"
 puts $report "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
+foreach {key names} [list held_gates $held_gates held_registers $held_registers held_scan_inputs $held_scan_inputs] {
+  set names [lsort -unique $names]
+  puts $report "$key [llength $names] [join $names { }]"
+}
 
 # List endpoints without a bounded arrival, which a loop leaves, and the worst slack of the rest
 set unbounded {}
