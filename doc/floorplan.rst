@@ -284,6 +284,18 @@ root (130 ps) balanced the region gate's branch, and its SRAM clock pins sat a b
 corners, against the specification's 350 ps and 80 ps, with the parasitics that sign-off extracted. OpenROAD's
 placement estimate gives clock nets no wire delay, so the tree is judged at global route or later.
 
+Leaf balance
+~~~~~~~~~~~~
+
+On extracted parasitics the leaves of the tree arrive over about 65 ps, which is clock wire that the tree builder
+did not see, and the last stage adds 15 to 48 ps by its fanout. ``clock_balance.tcl`` can follow the tree stage
+(``KW_CLOCK_BALANCE=1``): on global-route parasitics it upsizes the last-stage cells within 25 ps of the latest,
+then brings every earlier branch up to the latest arrival with ``BUFx12`` chains and every earlier last-stage cell
+with ``BUFx2`` chains, in rounds that are legalized, routed and measured. At global route this halves the spread of
+the late arrivals (91.5 to 50.1 ps at the slow corner) but raises the insertion delay by 25 ps, past 350 ps once
+extracted, since the target is the latest leaf. The balance is therefore off in the flow. It needs a faster path
+to the latest leaves first (the accumulator banks on the north edge, about 160 um of trunk above the region gate).
+
 Scan
 ----
 

@@ -69,6 +69,8 @@ export POST_PDN_TCL = $(KW_FLOW)/scripts/pdn.tcl
 # Routing layers: signals M1 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export KW_ROUTING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export KW_CLOCK_ROUTING_LAYERS = M4-$(MAX_ROUTING_LAYER)
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -101,6 +103,20 @@ export KW_CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_SL
 export KW_MACRO_CLOCK_CELL = BUFx16f_ASAP7_75t_SL
 export KW_CLOCK_GATE_MIN_LEAF = 3
 export KW_CLOCK_GATE_JOIN_DISTANCE = 15
+# Leaf balance on global-route parasitics: late last-stage cells within the window of the latest get a stronger
+# size, then delay buffers bring every other branch and leaf up to the latest arrival. It is off, because it
+# raises the insertion delay past 350 ps (floorplan document, Leaf balance).
+export KW_CLOCK_BALANCE ?= 0
+export KW_CLOCK_BALANCE_GATES = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+export KW_CLOCK_BALANCE_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export KW_CLOCK_BALANCE_WINDOW = 25
+export KW_CLOCK_BALANCE_SLEW = 120
+export KW_CLOCK_BALANCE_ROUNDS = 4
+export KW_CLOCK_BALANCE_LEAF_DELAY = 21
+export KW_CLOCK_BALANCE_BRANCH_DELAY = 24
+export KW_CLOCK_BALANCE_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export KW_CLOCK_BALANCE_BRANCH_CELL = BUFx12_ASAP7_75t_SL
 
 # Routing: every legalization keeps the region; cells added by routing get their supply
 export PRE_GLOBAL_ROUTE_TCL = $(KW_FLOW)/scripts/region_legalize.tcl

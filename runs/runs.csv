@@ -44,3 +44,9 @@ full-5,2026-12-23,a77e1cc,GDS and whole sign-off run,4,-27.0,-0.3,-1.2,0,0,51330
 full-6,2026-12-23,a77e1cc,detailed route (stopped),4,,,,,,51330,,flow e9c2795 (SRAM clock buffers BUFx16f); stopped in detailed routing once full-5's faults were known
 full-7,2026-12-23,a77e1cc,GDS and whole sign-off run,4,32.2,0.0,0.4,0,0,51330,9776,flow 479fd6d from full-5's placement; every sign-off check passes (slack and electrical failed only on their stale pending rows); tree 345.2 ps insertion 125.6 ps skew (slow; extracted; own check); sign-off clock skew 79.9 ps port skew 27.6 ps; power 74.22 mW (clock 13.17 mW); IR 2.00%; 11998 hold buffers; 62 min to GDS
 eco-h,2026-12-23,33b3421,incremental ECO on full-3,4,19.4,0.0,5.3,0,45,,,make eco from full-3 with sign-off's SPEF: 145 new cells; 1678 nets rerouted; hold -7.1 to +5.3 ps; slew worse (43 pins; 554 ps at a rebuffered scan enable); route 48 min at 27.3 GB; 45 router markers left (10 old shorts; 35 clock-net spacing)
+full-8,2026-12-23,a77e1cc,GDS and whole sign-off run,4,32.2,0.0,0.4,0,0,51330,9776,make signoff NUM_CORES=8 from a clean clone of 4f7fa76 (108 min in all); SIGNOFF PASS with 28 checks (lock not applicable outside the project tree); figures equal to full-7's; own checks: clock_tree utilization fail as on full-7 and fourstate fails with that commit's script
+cts-b1,2026-12-23,a77e1cc,clock tree and global route,4,,,,,,,,full-7's tree stage with every last-stage cell sized toward one target on global-route parasitics: spread of late arrivals 99.0 to 92.2 ps (slow)
+cts-b3,2026-12-23,a77e1cc,clock tree and global route,4,,,,,,,,as cts-b1 with delay buffers measured one at a time before routing: 1910 buffers; after routing the latest register 117 ps past the target (spread 142.8 ps)
+cts-b5,2026-12-23,a77e1cc,clock tree and global route,4,,,,,,,,delay buffers in rounds by expected delay with routing between rounds: spread 99.0 to 56.5 ps; a BUFx2 legalized 15 um from its gate copy added 50 ps
+cts-b6,2026-12-23,a77e1cc,clock tree and global route,4,,,,,,,,as cts-b5 with buffers removed past the target: spread 38.3 to 45.3 ps over five rounds; latest 382 ps against a target of 363 ps
+cts-bal2,2026-12-23,a77e1cc,global route,4,25.1,0.0,7.2,0,,,,balance in the tree stage (KW_CLOCK_BALANCE=1) and the flow's global-route stage; slack on placement estimates after the tree stage's repair; 10154 hold buffers; global route slow: insertion 397.3 ps spread 50.1 ps skew 101.6 ps; fast: 283.3 / 49.0 / 81.1 ps; insertion too high

@@ -12,8 +12,14 @@ source $::env(KW_FLOW)/scripts/clock_trunk.tcl
 source $::env(KW_FLOW)/scripts/scan_enable_tree.tcl
 source $::env(KW_FLOW)/scripts/scan_restitch.tcl
 
-# Time with the built tree: the port budgets count from the mean arrival that the trunk set
+# Balance the leaves on global-route parasitics, where asked
 source $::env(KW_FLOW_SDC)
+if {$::env(KW_CLOCK_BALANCE)} {
+  source $::env(KW_FLOW)/scripts/clock_balance.tcl
+  source $::env(KW_FLOW_SDC)
+}
+
+# Time with the built tree: the port budgets count from the mean arrival that the trunk set
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
