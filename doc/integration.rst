@@ -8,9 +8,9 @@ the views listed under Views, which ``make handoff`` builds from the routed data
 them.
 
 Every figure below comes from run ``full-7``, the clock-gated layout whose whole sign-off gives SIGNOFF PASS. The
-block is still not signed off, because three of the project's own checks miss on that run: clock skew, starting
-utilization and the four-state simulation. Figures that rest on the SRAMs' typical-only views are marked as
-estimates.
+release run ``full-9`` rebuilt the same database from a fresh clone, and its views were built and read back again
+(release record). The block is still not signed off, because two of the project's own checks miss: clock skew and
+starting utilization. Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Placing the block
 -----------------
@@ -103,6 +103,10 @@ insertion delay inside their arcs, so a top timed with them sees it without furt
 The specification asks for at most 350 ps of insertion delay and 80 ps of skew. Run ``full-7`` meets the insertion
 delay and misses the skew. When the combine side is off, the mean arrival moves by 0.1 ps at the slow corner and
 1.2 ps at the fast corner.
+
+Hold inside the block has 0.4 ps of margin at the fast corner (modes ``func`` and ``scan_shift``, release run). Timed flat inside a
+top, with the neighbours' parasitics and the top's clock, a block's internal hold can read a few picoseconds worse
+than alone, so time hold flat at the top, or ask for a run with a larger hold margin before you rely on the models.
 
 Port budgets
 ------------

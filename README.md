@@ -4,57 +4,60 @@ Kwango-MoE is the mixture-of-experts dispatch and combine engine of one accelera
 takes tokens from the port's link layer, sends each token's chunk to up to four of eight experts through the crossbar,
 multiplies the experts' outputs by their gating weights, sums them in FP32 and returns the rounded BF16 chunk to the
 source. The combine side sits on its own switched supply, VDD_CMB. The block is one flat level, `kwango_moe`, in ASAP7
-at 850 MHz, with 10 SRAMs, 4 combine lanes, 148 inferred clock gates and 51,330 cells at synthesis.
+at 850 MHz, 150 x 250 um, with 10 SRAMs, 4 combine lanes, 148 inferred clock gates and 51,330 cells at synthesis.
 
-![routed layout](doc/layout.png)
+<img src="doc/layout.png" alt="routed layout" width="180">
 
-The picture shows the routed block of run `full-7` from its GDS, signal layers M2 to M7 only: the combine region
+The picture shows the routed block of the release run from its GDS, signal layers M2 to M7 only: the combine region
 with its four accumulator SRAMs along the north edge, the always-on band with the dispatch SRAMs in the south, and
 the columns. The SRAMs are the empty rectangles, crossed by the grid's M5 and M7 straps.
 
-## Status
+## Release 1.0
 
-The block is **not signed off** (see below). The RTL is frozen at commit `33b3421`, with one change since (the specification's
-RTL freeze section): from there on, an RTL change needs a reason from a report, a review or a failing test.
+Release 1.0 is run `full-9`: one `make signoff NUM_CORES=8` from a fresh clone of commit `0c079d6`, 111 minutes
+(record `runs/2026-12-23-release.rst`). The sign-off command gives SIGNOFF PASS on it, 29 checks with `--release`.
+**The block is not signed off against its specification**, because two of its targets that the project's own checks
+measure are missed:
 
-Clock gating is restored: synthesis infers a gate for each register group of 8 or more, and the flow puts a copy
-of each gate at every leaf of one balanced tree (floorplan document, Clocking; design review R3-1 and R4).
-Run `full-4` (no gates) passed every sign-off check but slew and 1.1 ps of hold. Run `full-5` (gated) removed the
-slew misses but named its pad buffers and their nets alike, which stopped every check that reads the netlist, and
-missed setup by 27 ps from the region reset register, since its trunk was balanced on placement estimates. Both
-are fixed in the flow for run `full-7` (record `runs/2026-12-23-clock-gating.rst`). Run `full-7` gives SIGNOFF PASS. The block is still not signed off, because three of the project's own checks
-miss: clock skew (125.6 ps against 80 ps), starting utilization (50.4% against 54%) and the four-state run (357 region
-outputs known at power-up). These stand in
-`signoff/pending`. Run `full-7` started from run `full-5`'s placement, which the same inputs rebuild; one `make signoff` from a
-clean checkout has not been run yet, and the hand-off views were read back on run `full-4` only. The figures below come from run `full-7` (flow `479fd6d`, RTL `a77e1cc`) unless a row says otherwise.
+* core-clock skew, 125.6 ps at the slow corner and 99.3 ps at the fast one against 80 ps. The latest leaves, about
+  160 um of trunk above the region gate, set both the insertion delay and the skew. Three attempts are recorded
+  (`runs/2026-12-23-clock-skew.rst`); the best spread came with the leaf balance, which the flow keeps switched off
+  because it takes the insertion delay past 350 ps.
+* starting utilization, 50.4% against 54 +- 3%. The gated netlist is 8% smaller than the one the 150 x 250 um outline
+  was sized for, and the next outline on the 50 um bump grid (150 x 200 um) would put the region near 79%.
 
-| target (specification) | limit | measured | run |
+The SRAM power stands open as a tool row (sign-off adds only a positive power to a macro). All three rows are in
+`signoff/pending`. The tag `v1.0` adds the run records, the documents and the leaf balance (off) to `0c079d6`; its
+tree stage writes the same database as the release run's. The RTL is frozen at `33b3421`, with one change since (the
+specification's RTL freeze section).
+
+| target (specification) | limit | release run `full-9` | measured by |
 |---|---|---|---|
-| dispatch cut-through | at most 5 cycles | 3 cycles | bench `+test=workload` |
-| dispatch rate, top-4 burst | at most 1.05 cycles a flit | 1.031 | bench `+test=workload` |
-| combine rate, returning flit at 4 lanes | ratio at most 1.05 | 4.137 cycles (ratio 1.034) | bench `+test=workload` |
-| setup slack, every mode and corner | not negative | +32.2 ps (slow corner) | `full-7`, sign-off |
-| hold slack, every mode and corner | not negative | +0.4 ps (fast corner) | `full-7`, sign-off |
-| slew, capacitance, fanout | within the limits | met; run `full-4` had 60 pins over 320 ps, most of them scan enables, before the planned `scan_en` tree | `full-7`, sign-off |
-| core-clock insertion delay | at most 350 ps | 345.2 ps slow, 247.8 ps fast | `full-7`, `scripts/clock_tree_check.py` on extracted parasitics |
-| core-clock skew | within 80 ps | 125.6 ps slow, 99.3 ps fast (late arrivals spread over 87.9 ps); sign-off's own clock skew 79.9 ps | as above; open |
-| clock gating | throughout | 148 gates over 65.7% of the flops, 1,073 leaf copies | `full-7` |
-| SLVT share of instances | at most 28% | 4.71% | `full-7`, `scripts/vt_share.py` |
-| static IR drop, worst rail | 2.4% at peak load | 2.00% at 74.2 mW (estimate: typical-only SRAM views) | `full-7`, sign-off |
-| power on the workload's peak window | no limit | 74.22 mW, 13.17 mW of it in the clock network and 46.68 mW in the SRAMs (estimate); 80.07 mW without gates | `full-7`, `full-4`, sign-off |
-| unclamped nets leaving the region | none | none of 278 | `full-7`, `scripts/check_clamps.py` |
-| starting utilization | about 54% | 50.4% at the floorplan (region 58.2%), 55.3% final; open | `full-7`, `scripts/utilization.py` |
-| scan chains | 16, each flushed | 16 chains, 11,637 of 11,637 flops | `full-7`, `scripts/scan_shift_sim.sh` |
-| four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | no unknown output, result matches the model; 357 region sequential outputs known at power-up; open | `full-7`, `scripts/fourstate_sim.sh` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (whole run on the same layout after the two stale pending rows were removed) | `full-7` |
-| line and branch coverage | at least 90% | 99.8% and 99.4% | `make signoff-front` |
-| hand-off views read back | every view read, worst slack equal to sign-off's | 300 of 300 items | `full-4`, `make handoff` |
+| dispatch cut-through | at most 5 cycles | 3 cycles | bench `+test=workload` (sign-off) |
+| dispatch rate, top-4 burst | at most 1.05 cycles a flit | 1.031 | bench `+test=workload` (sign-off) |
+| combine rate, returning flit at 4 lanes | ratio at most 1.05 | 4.137 cycles (ratio 1.034) | bench `+test=workload` (sign-off) |
+| setup slack, every mode and corner | not negative | +32.2 ps (func, slow) | sign-off |
+| hold slack, every mode and corner | not negative | +0.4 ps (func and scan_shift, fast) | sign-off |
+| slew, capacitance, fanout | within the limits | met | sign-off |
+| core-clock insertion delay | at most 350 ps | 345.2 ps slow, 247.8 ps fast | `scripts/clock_tree_check.py`, extracted parasitics |
+| core-clock skew | within 80 ps | **125.6 ps slow, 99.3 ps fast**; open (sign-off's own clock skew 79.9 ps, port-register skew 27.6 ps) | as above |
+| clock gating | throughout | 148 gates over 65.7% of the flops, 1,073 leaf copies | synthesis and tree stage |
+| SLVT share of instances | at most 28% | 4.71% | `scripts/vt_share.py` |
+| static IR drop, worst rail | 2.4% at peak load | 1.995% (VDD, 13.97 mV), an estimate (typical-only SRAM views) | sign-off |
+| power on the workload's peak window | no limit | 74.22 mW, 13.17 mW of it in the clock network and 46.68 mW in the SRAMs, an estimate | sign-off |
+| unclamped nets leaving the region | none | none of 278; 5 of 5 mutants caught | `scripts/check_clamps.py` |
+| starting utilization | about 54% | **50.4%** at the floorplan (region 58.2%), 55.3% final; open | `scripts/utilization.py` |
+| scan chains | 16, each flushed | 16 chains, 11,637 of 11,637 flops | `scripts/scan_shift_sim.sh` |
+| four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | 9,528 of 9,528 flops and 832 of 832 SRAM output bits unknown at power-up; no unknown output; result matches the model; both self-tests fail as they must | `scripts/fourstate_sim.sh` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | `signoff run` |
+| line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off |
+| hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | `make handoff` |
 
 ## Using it
 
 You need the machine's installed tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in
-`$FLOW_HOME` with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, rumur for the model checks, and
-Python 3 with pytest.
+`$FLOW_HOME` with the ASAP7 platform and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python
+module (`$PYTHON_EXE`) for the layout picture, rumur for the model checks, and Python 3 with pytest.
 
 | command | what it does |
 |---|---|
@@ -62,7 +65,8 @@ Python 3 with pytest.
 | `make bench` | the top-level testbench, eleven runs |
 | `make model` | the Murphi model checks (outside CI, about 4 minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow`, through the GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks on the final database (`make own-checks` alone) |
+| `make signoff NUM_CORES=8` | the flow to GDS, the whole `signoff run`, then the project's own checks on the final database (`make own-checks` alone); about 110 minutes, and the figures repeat exactly at 8 threads |
+| `make cts KW_CLOCK_BALANCE=1` | the tree stage with the leaf balance of the clock tree, which the release leaves off |
 | `make eco FLOW_VARIANT=eco ECO_FROM=base` | repairs the routed database of `ECO_FROM` against the last whole sign-off run's parasitics, reroutes only the changed nets and those whose guides they cross, then writes the variant's final report and GDS (`ECO_STEP=route` repeats the route alone); tried once on `full-3` (runs table, `eco-h`): hold fixed, slew worse, the route still takes 27 GB |
 | `make handoff FLOW_VARIANT=base SIGNOFF_OUT=build/signoff/kwango_moe` | the hand-off views (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, UPF, bump map, IR maps) in `build/handoff`, each read back and compared with sign-off (integration notes) |
 | `make layout-picture` | draws the routed block from its GDS for this page |
