@@ -174,7 +174,10 @@ does not exist yet.
        over its enable would then reset only while enabled.
      - high
      - In this netlist the gated flops are 7,205 without a reset and 452 whose enable has priority over the reset
-       (``$_SDFFCE_``). No flop with reset over enable is gated. The synthesis script does not yet refuse one.
+       (``$_SDFFCE_``). No flop with reset over enable is gated, and on the small case
+       ``tests/cases/clock_gate_reset_priority.v`` Yosys's ``clockgate`` leaves such flops ungated. The synthesis
+       script now counts the ``$_SDFFE_`` flops before and after ``clockgate`` (1,159 in this netlist, none gated) and stops if the count changes; with
+       their enables stripped after ``clockgate`` (``dffunmap -ce-only``) the small case stops it.
      - sign-off ``equiv`` and ``rtl`` on the gated netlist, and the four-state simulation from an unknown region state
        through power-up and reset
    * - R4-7

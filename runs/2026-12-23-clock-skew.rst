@@ -140,6 +140,10 @@ slow corner once extracted (an estimate, nothing was routed in detail). It halve
 delay past 350 ps, since every branch is brought up to the latest leaf and the rounds overshoot it by 20 to 30 ps.
 The balance therefore stays in the flow switched off (``KW_CLOCK_BALANCE ?= 0``), and no full run carries it.
 
+A fourth trial, run on ``full-7``'s tree stage only (cts-b7), first let ``repair_clock_nets -max_wire_length 50``
+buffer the long clock wires and gave the region gate an ``ICGx8DC``. The resizer's repeaters on the trunk put the
+latest register at 547.5 ps before any balance, so the trial was stopped.
+
 What limits the tree
 --------------------
 

@@ -51,3 +51,4 @@ cts-b5,2026-12-23,a77e1cc,clock tree and global route,4,,,,,,,,delay buffers in 
 cts-b6,2026-12-23,a77e1cc,clock tree and global route,4,,,,,,,,as cts-b5 with buffers removed past the target: spread 38.3 to 45.3 ps over five rounds; latest 382 ps against a target of 363 ps
 cts-bal2,2026-12-23,a77e1cc,global route,4,25.1,0.0,7.2,0,,,,balance in the tree stage (KW_CLOCK_BALANCE=1) and the flow's global-route stage; slack on placement estimates after the tree stage's repair; 10154 hold buffers; global route slow: insertion 397.3 ps spread 50.1 ps skew 101.6 ps; fast: 283.3 / 49.0 / 81.1 ps; insertion too high
 full-9,2026-12-23,a77e1cc,GDS and whole sign-off run,4,32.2,0.0,0.4,0,0,51330,9776,release run: make signoff NUM_CORES=8 from a fresh clone of 0c079d6 (111 min in all); SIGNOFF PASS with 28 checks and with --release from the project tree 29 (lock included); every stage's database equal to full-8's; own checks fail clock_tree (125.6 ps skew slow) and utilization (50.4%) only
+cts-b7,2026-12-23,a77e1cc,clock tree and global route (stopped),4,,,,,,,,full-7's tree stage with repair_clock_nets -max_wire_length 50 and an ICGx8DC region gate before the balance: latest register 547.5 ps before balancing; stopped

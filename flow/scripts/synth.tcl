@@ -20,7 +20,14 @@ opt -purge
 # Gate the clock of every register group that shares an enable
 # Groups narrower than KW_CLOCK_GATE_MIN_WIDTH keep their enable multiplexers, whose area and clock load a gate
 # would exceed. The test enable is tied low here and joined to scan_en by the scan swap.
+# Refuse a gate for flops whose reset has priority over their enable ($_SDFFE_): clockgate would keep the reset and
+# drop the enable, so the reset would act only while the gate is open (design review R4-6).
+tee -q -o $::env(REPORTS_DIR)/synth_reset_first.txt select -count t:\$_SDFFE_*
+set report [open $::env(REPORTS_DIR)/synth_reset_first.txt]
+set reset_first [lindex [read $report] 0]
+close $report
 clockgate -pos $::env(KW_CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(KW_CLOCK_GATE_MIN_WIDTH)
+select -assert-count $reset_first t:\$_SDFFE_*
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$::env(KW_CLOCK_GATE_CELL)
 
 # Map registers to flops of the first threshold voltage, with QN, which the scan swap expects
