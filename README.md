@@ -29,7 +29,8 @@ measure are missed:
 The SRAM power stands open as a tool row (sign-off adds only a positive power to a macro). All three rows are in
 `signoff/pending`. The tag `v1.0` adds the run records, the documents and the leaf balance (off) to `0c079d6`; its
 tree stage writes the same database as the release run's. The RTL is frozen at `33b3421`, with one change since (the
-specification's RTL freeze section).
+specification's RTL freeze section). Since `v1.0`, synthesis refuses a clock gate over flops whose reset has priority over their
+enable (design review R4-6); the netlist is unchanged by it.
 
 | target (specification) | limit | release run `full-9` | measured by |
 |---|---|---|---|
