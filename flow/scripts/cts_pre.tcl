@@ -12,7 +12,11 @@ set region_gate [$block findInst u_cmb_clock_gate.u_icg]
 if {$region_gate eq "NULL"} {
   utl::error FLW 933 "region clock gate u_cmb_clock_gate.u_icg not found"
 }
-$region_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set region_gate_master [[ord::get_db] findMaster $::env(KW_REGION_GATE_CELL)]
+if {$region_gate_master eq "NULL"} {
+  utl::error FLW 936 "region clock gate cell $::env(KW_REGION_GATE_CELL) not found"
+}
+$region_gate swapMaster $region_gate_master
 
 # Put the region clock gate on the region's south edge, straight above the clock pin
 # Placement leaves the gate among the registers that it clocks, inside the region, and legalization then moves it to
