@@ -260,6 +260,56 @@ on RTL commit ``6e91aac``.
        ``scan_out`` low in the RTL
      - passes
 
+Four-state simulation of the netlist
+------------------------------------
+
+``scripts/fourstate_sim.sh`` runs the routed netlist in Icarus with the kit's cell models and the project's SRAM
+models, and shows that the combine side's state cannot reach an always-on output. The cells on VDD_CMB are taken from
+the database by their supply. While the rail is off, every output of those cells is forced to X. Every clamp output
+must then be 0, every net that the always-on side reads from the region must be unknown, and no output of the block
+other than ``scan_out`` may be unknown at any falling edge of ``clk`` after reset.
+
+At every rail-up, the testbench puts X into every region flop, clock gate latch and SRAM row before it releases the
+forces, so the region keeps nothing from an earlier power cycle. From the release to the first edge of the region
+clock, every region flop and SRAM output must stay unknown. A region clock gate latch is transparent while its clock
+is low, so it may be known only while its CLK is 0 and only at the value of ENA | SE. The clamps must not open before
+``pmu_cmb_ack`` has risen and 16 region clock cycles have passed.
+
+The case ``tests/cases/fourstate.txn`` sends a token with the combine side off, powers the side up, sends a top-2
+chunk, powers it down, sends a second token while it is off, and powers it up again for a second top-2 chunk on the
+same tag. The results and the final counters must match ``tests/cases/fourstate.expect``, which the script first
+checks against the reference model. The script also counts the rail-ups and clamp openings in the log, which must
+equal the number of power-ups in the case.
+
+To run it on a routed netlist, with the database of the same name beside it, use:
+
+.. code-block:: sh
+
+   FOURSTATE_OUT=build/own/fourstate bash scripts/fourstate_sim.sh RESULTS/6_final.v
+
+Each run ends with three self-tests on altered copies of the netlist, each of which must fail with the listed
+report. The script fails if the netlist fails, if an altered copy passes, or if a tool, file or step cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - altered copy
+     - report that it must give
+   * - input B of the ``res_valid`` clamp tied high
+     - clamp outputs not held at 0 with the rail off, ``src_out_valid`` unknown
+   * - flop ``u_ret_rx.write_pointer[0]`` clocked from ``clk``
+     - that flop known before the first region clock edge
+   * - the first region clock gate whose ENA comes from always-on cells, through buffers and inverters only, clocked
+       from ``pclk``
+     - that gate latch known before the first region clock edge without following its enable through a low clock
+
+Note that the gate rule is applied at the release and at the falling edges of ``clk``. A region clock gate clocked
+from ``clk`` itself still holds the X of the deposit at the release and is transparent at every falling edge, so the
+rule cannot see it, and only the flops that it clocks show the fault. The ``pclk`` self-test is caught only because
+``pclk`` falls and rises again within the 10 ``clk`` cycles between the release and the first region clock edge, at
+both power-ups of the case. A shorter power-up sequence or another phase of ``pclk`` at the release would hide the
+fault, and the script would then fail on that self-test.
+
 Mutants that the ports cannot show
 ----------------------------------
 

@@ -38,7 +38,7 @@ design=$(absolute "$design")
 case_file=$(absolute "$case_file")
 mkdir -p "$out" || fail "cannot create $out"
 out=$(absolute "$out")
-rm -f "$out"/sim.vvp "$out"/sim.log "$out"/fourstate_region.svh
+rm -f "$out"/sim.vvp "$out"/sim.log "$out"/fourstate_region.svh "$out"/fourstate.stim "$out"/gate_mutant.txt
 start=$SECONDS
 
 # Write the netlist of a database, or find the database of a netlist
@@ -73,8 +73,9 @@ echo "fourstate_sim: checking ${case_file%.txn}.expect against the reference mod
 (cd "$root" && python3 -m model.txn --check "$case_file") || fail "expected outcome is stale or unreadable"
 
 # Write the stimulus in plain numbers
+# Count the rail-ups that the case asks for, so that a bench that skips a power cycle cannot pass.
 echo "fourstate_sim: writing the stimulus"
-python3 - "$root" "$case_file" "$out/fourstate.stim" <<'EOF' || fail "cannot convert the case"
+power_ups=$(python3 - "$root" "$case_file" "$out/fourstate.stim" <<'EOF'
 import sys
 from pathlib import Path
 sys.path.insert(0, sys.argv[1])
@@ -82,14 +83,18 @@ from model.txn import parse
 
 case = Path(sys.argv[2])
 lines = []
+power_on = False
+power_ups = 0
 for directive in parse(case.read_text()):
     if directive.name == "token":
         token = directive.token
         lines.append("token %d %d %s %d" % (token.tag, token.bitmap, " ".join(str(w) for w in token.weights), token.seed))
     elif directive.name == "wait":
         lines.append("wait %d" % directive.cycles)
-    elif directive.name == "power_on":
-        lines.append("power_on")
+    elif directive.name in ("power_on", "power_off"):
+        lines.append(directive.name)
+        power_ups += directive.name == "power_on" and not power_on
+        power_on = directive.name == "power_on"
     else:
         sys.exit("%s is not used in a four-state case" % directive.name)
 for raw in case.with_suffix(".expect").read_text().splitlines():
@@ -103,18 +108,22 @@ for raw in case.with_suffix(".expect").read_text().splitlines():
     else:
         sys.exit("unknown expect line: %s" % raw)
 Path(sys.argv[3]).write_text("\n".join(lines) + "\n")
+print(power_ups)
 EOF
+) || fail "cannot convert the case"
+[ "${power_ups:-0}" -ge 1 ] 2>/dev/null || fail "the case never powers the combine side up"
+echo "fourstate_sim: the case powers the combine side up $power_ups times"
 
 # Write the region's tasks from the netlist and the database
 echo "fourstate_sim: finding the cells on VDD_CMB, the clamps, their register and the region clock gate"
-python3 - "$root" "$netlist" "$odb" "$out/fourstate_region.svh" <<'EOF' || fail "cannot describe the region"
+python3 - "$root" "$netlist" "$odb" "$out/fourstate_region.svh" "$out/gate_mutant.txt" <<'EOF' || fail "cannot describe the region"
 import argparse
 import os
 import re
 import sys
 from pathlib import Path
 
-root, netlist_path, odb_path, target = sys.argv[1:5]
+root, netlist_path, odb_path, target, gate_target = sys.argv[1:6]
 sys.path.insert(0, str(Path(root) / "scripts"))
 import check_clamps
 
@@ -326,6 +335,23 @@ for bit in ports:
 lines += ["endtask"]
 Path(target).write_text("\n".join(lines) + "\n")
 
+# Pick a region clock gate whose enable comes from the always-on side
+# Such a latch is known at power-up, so a fault in its clock can show.
+drivers = {net: name for name, cell in netlist.cells.items() for pin, kind, net in cell["pins"] if kind == "output"}
+
+
+def enable_source(name):
+    net = [net for pin, kind, net in netlist.cells[name]["pins"] if pin == "ENA"][0]
+    while net in drivers and check_clamps.is_repeater(netlist.cells[drivers[net]]["view"]):
+        net = [other for pin, kind, other in netlist.cells[drivers[net]]["pins"] if kind == "input"][0]
+    return drivers.get(net)
+
+
+sources = {name: enable_source(name) for name in gates_in_region}
+candidates = [name for name in gates_in_region if sources[name] is not None and sources[name] not in switched
+              and len(netlist.cells[name]["path"]) == 1]
+Path(gate_target).write_text("".join(f"{name} {sources[name]}\n" for name in candidates[:1]))
+
 say(f"{len(switched)} cells on {OFF_SUPPLY}: {len(hierarchy)} under u_cmb and {len(switched - hierarchy)} that the flow "
     f"added for the region")
 say(f"{len(registers_in_region)} flops, {len(gates_in_region)} clock gates, {len(srams)} SRAMs "
@@ -336,6 +362,7 @@ say(f"{len(forces)} outputs to force while the rail is off")
 say(f"{len(readers)} always-on cells and {len(ports)} ports read the region, "
     f"{len(scan_outputs)} of them only for scan_out")
 say(f"clamp register {register}, region clock gate {gate}")
+say(f"{len(candidates)} of {len(gates_in_region)} region clock gates take their enable from always-on cells")
 EOF
 
 # Compile and run one netlist
@@ -379,9 +406,15 @@ simulate() {
   [ "$verdict" = "fourstate: PASS" ]
 }
 
-# Run the netlist
+# Run the netlist and check that every power cycle of the case took place
 simulate "$netlist" "$out" show
 status=$?
+rail_ups=$(grep -c "^fourstate: rail on at cycle" "$out/sim.log" 2>/dev/null)
+openings=$(grep -c "^fourstate: clamps opened at cycle" "$out/sim.log" 2>/dev/null)
+echo "fourstate_sim: rail on ${rail_ups:-0} times and clamps opened ${openings:-0} times, the case asks for $power_ups"
+if [ "${rail_ups:-0}" != "$power_ups" ] || [ "${openings:-0}" != "$power_ups" ]; then
+  status=1
+fi
 main_seconds=$((SECONDS - start))
 if [ $status -eq 0 ]; then
   echo "fourstate_sim: netlist passes in $main_seconds s"
@@ -397,7 +430,7 @@ expect_caught() {
   simulate "$folder/mutant.v" "$folder" quiet && return 1
   grep "^fourstate: ERROR\|^fourstate: [0-9]* errors\|^fourstate: \(PASS\|FAIL\)" "$folder/sim.log" 2>/dev/null | head -8
   for message in "$@"; do
-    grep -q "$message" "$folder/sim.log" 2>/dev/null || return 1
+    grep -qF "$message" "$folder/sim.log" 2>/dev/null || return 1
   done
 }
 
@@ -444,11 +477,44 @@ if count != 1:
 open(sys.argv[2], "w").write(text)
 EOF
 if expect_caught "$unclocked" "are known before the first region clock edge" \
-   "flop u_cmb/u_ret_rx.write_pointer\[0\]"; then
+   "flop u_cmb/u_ret_rx.write_pointer[0]"; then
   echo "fourstate_sim: self-test PASS (the flop known before the region clock was caught)"
 else
   echo "fourstate_sim: self-test FAIL (the flop known before the region clock was not caught)"
   selftest=1
+fi
+
+# Clock one region clock gate from pclk
+# The latch then takes its always-on enable while pclk is low and holds it while pclk is high, before the region
+# clock has started, as a gate hooked to the wrong clock net would.
+gated=$out/mutant_gate
+rm -rf "$gated"
+mkdir -p "$gated"
+read -r gate_name gate_source < "$out/gate_mutant.txt"
+if [ -z "${gate_name:-}" ]; then
+  echo "fourstate_sim: no region clock gate takes its enable from always-on cells, so the gate self-test cannot run"
+  echo "fourstate_sim: self-test FAIL (the gate latch known against its pins was not caught)"
+  selftest=1
+else
+  echo "fourstate_sim: self-test, clocking gate $gate_name (enable from $gate_source) from pclk in a copy of the netlist"
+  python3 - "$netlist" "$gated/mutant.v" "$gate_name" <<'EOF' || fail "cannot make the mutant"
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+pattern = r"(\s\\?" + re.escape(sys.argv[3]) + r"\s*\([^;]*?\.CLK\s*\()[^)]*\)"
+text, count = re.subn(pattern, r"\g<1>pclk)", text, count=1, flags=re.S)
+if count != 1:
+    sys.exit(f"the clock gate {sys.argv[3]} is not in the netlist")
+open(sys.argv[2], "w").write(text)
+EOF
+  if expect_caught "$gated" "clock gate latches are known before the first region clock edge" \
+     "gate latch $gate_name is"; then
+    echo "fourstate_sim: self-test PASS (the gate latch known against its pins was caught)"
+  else
+    echo "fourstate_sim: self-test FAIL (the gate latch known against its pins was not caught)"
+    selftest=1
+  fi
 fi
 echo "fourstate_sim: $((SECONDS - start)) s in all"
 

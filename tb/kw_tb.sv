@@ -1543,7 +1543,7 @@ module kw_tb;
   // ------------------------------------------------------------------
   // transaction files
 
-  string case_names[$] = '{"dispatch_only", "topk", "bitmaps", "tag_reuse", "power", "arith_special", "arith_range"};
+  string case_names[$] = '{"dispatch_only", "topk", "bitmaps", "tag_reuse", "power", "arith_special", "arith_range", "fourstate"};
 
   function automatic longint parse_number(string word);
     if (word.len() > 2 && (word.substr(0, 1) == "0x" || word.substr(0, 1) == "0X"))

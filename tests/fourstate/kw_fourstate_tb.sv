@@ -116,6 +116,7 @@ module kw_fourstate_tb;
   int gates_stray;
   bit rail_on = 0;
   longint rail_on_cycle = -1;
+  int rail_ups = 0;
 
   task automatic rail_off();
     region_force();
@@ -153,6 +154,7 @@ module kw_fourstate_tb;
     region_release();
     rail_on = 1;
     rail_on_cycle = cycle;
+    rail_ups++;
     #0;
     $display("fourstate: rail on at cycle %0d, X deposited in %0d flops, %0d gate latches and %0d SRAMs", cycle,
              REGION_FLOPS, REGION_GATES, REGION_SRAMS);
@@ -266,6 +268,16 @@ module kw_fourstate_tb;
   // Keep the region unknown from the release to its first clock edge
   longint unclocked_cycles = 0;
   bit unclocked_clean = 1;
+  int clamp_openings = 0;
+
+  // Arm the power-up checks again at every rail-up
+  always @(rail_ups) begin
+    clamp_open_cycle = -1;
+    region_clock_edges = 0;
+    unclocked_cycles = 0;
+    unclocked_clean = 1;
+    ack_rise_cycle = -1;
+  end
 
   always @(negedge clk) begin
     if (rail_on && clamp_open_cycle < 0 && region_clock_edges == 0 && unclocked_clean) begin
@@ -295,6 +307,7 @@ module kw_fourstate_tb;
         clamp_register_shut = `CLAMP_REGISTER;
       end else if (clamp_open_cycle < 0 && `CLAMP_REGISTER !== clamp_register_shut) begin
         clamp_open_cycle = cycle;
+        clamp_openings++;
         $display("fourstate: clamps opened at cycle %0d, after %0d region clock cycles with the rail on", cycle,
                  region_clock_edges);
         region_count_unknown(flops_unknown, sram_bits_unknown);
@@ -521,6 +534,15 @@ module kw_fourstate_tb;
         $display("fourstate: PWR_STATUS 0x%08h at cycle %0d", rdata, cycle);
         if (rdata[2:0] !== 3'd3)
           fail("the combine side did not come on");
+      end else if (word == "power_off") begin
+        $display("fourstate: clearing CMB_ON_REQ at cycle %0d", cycle);
+        apb_write(12'h004, 32'h1);
+        do begin
+          apb_read(12'h00C, rdata);
+        end while (rdata[2:0] !== 3'd0 && cycle < TIMEOUT_CYCLES);
+        $display("fourstate: PWR_STATUS 0x%08h at cycle %0d", rdata, cycle);
+        if (rdata[2:0] !== 3'd0)
+          fail("the combine side did not go off");
       end else if (word == "result") begin
         scanned = $fscanf(stimulus, "%d %h", tag_value, status_value);
         expected_status.push_back(status_value | tag_value[4:0]);
@@ -573,10 +595,11 @@ module kw_fourstate_tb;
              off_cycles, CLAMP_OUTPUTS, CLAMP_INPUTS);
     $display("fourstate: %0d always-on outputs and %0d clamp outputs checked for unknowns in %0d cycles after reset",
              WATCHED_OUTPUTS, CLAMP_OUTPUTS - CLAMP_SCAN_OUTPUTS, watched_cycles);
+    $display("fourstate: the rail came on %0d times and the clamps opened %0d times", rail_ups, clamp_openings);
     if (rail_on_cycle < 0)
       fail("the rail never came on");
-    if (clamp_open_cycle < 0)
-      fail("the clamps never opened");
+    if (clamp_openings != rail_ups)
+      fail("the clamps did not open after every rail-up");
     if (off_cycles == 0)
       fail("no cycle was checked with the rail off");
     if (unknown_reports > 0)

@@ -49,7 +49,7 @@ enable (design review R4-6); the netlist is unchanged by it.
 | unclamped nets leaving the region | none | none of 278; 5 of 5 mutants caught | `scripts/check_clamps.py` |
 | starting utilization | about 54% | **50.4%** at the floorplan (region 58.2%), 55.3% final; open | `scripts/utilization.py` |
 | scan chains | 16, each flushed | 16 chains, 11,637 of 11,637 flops | `scripts/scan_shift_sim.sh` |
-| four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | 9,528 of 9,528 flops and 832 of 832 SRAM output bits unknown at power-up; no unknown output; result matches the model; both self-tests fail as they must | `scripts/fourstate_sim.sh` |
+| four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | 9,528 of 9,528 flops and 832 of 832 SRAM output bits unknown at power-up; no unknown output; both results match the model across two power-ups; all three self-tests fail as they must (script of this revision on run full-10, whose sign-off figures equal full-9's) | `scripts/fourstate_sim.sh` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | `signoff run` |
 | line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off |
 | hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | `make handoff` |
