@@ -296,6 +296,17 @@ the late arrivals (91.5 to 50.1 ps at the slow corner) but raises the insertion 
 extracted, since the target is the latest leaf. The balance is therefore off in the flow. It needs a faster path
 to the latest leaves first (the accumulator banks on the north edge, about 160 um of trunk above the region gate).
 
+H-tree depth
+~~~~~~~~~~~~
+
+With two levels of sink clustering, the region's 462 leaf clusters are grouped again into 80, and the H-tree stops at
+8 branches. Each branch then reaches 7 to 14 of those groups through one unbalanced net of up to 65 x 69 um, which
+spreads their arrivals by up to 40 ps at global route. ``KW_CLOCK_CLUSTER_LEVELS=0`` keeps one level of clustering,
+and the H-tree then runs six levels deep to the leaf clusters. ``KW_REGION_GATE_CELL`` sets the region gate's cell,
+which drives the 92 um trunk to the region's root. With one level and an ``ICGx8DC`` gate, the latest register came
+15 ps earlier and skew fell by 28 ps at the slow corner on global route (run record of the H-tree depth). Both settings
+are off by default until a whole sign-off run has judged them.
+
 Scan
 ----
 

@@ -95,8 +95,8 @@ export POST_CTS_TCL = $(KW_FLOW)/scripts/cts_post.tcl
 # output. clock_gates_post.tcl then puts the gates and a pad buffer for the free registers at each leaf, and
 # clock_trunk.tcl joins the region gate and the always-on tree to a root buffer at the pin.
 # A second level of sink clustering grouped the region's 462 leaf clusters into 80 over up to 200 um, and the H-tree
-# then stopped at 8 branches, each joined to 7 to 14 of those groups by one unbalanced net of up to 65 x 69 um that
-# spread their arrivals by up to 47 ps at global route. With one level (KW_CLOCK_CLUSTER_LEVELS=0) the H-tree runs six
+# then stopped at 8 branches, each joined to 7 to 14 of those groups by one unbalanced net of up to 65 x 69 um, whose
+# wire took up to 47 ps to its farthest load and spread the arrivals on one net by up to 40 ps at global route. With one level (KW_CLOCK_CLUSTER_LEVELS=0) the H-tree runs six
 # levels deep to the leaves. The release keeps two levels until a whole sign-off run has judged one.
 export KW_CLOCK_CLUSTER_LEVELS ?= 2
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \

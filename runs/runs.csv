@@ -52,3 +52,9 @@ cts-b6,2026-12-23,a77e1cc,clock tree and global route,4,,,,,,,,as cts-b5 with bu
 cts-bal2,2026-12-23,a77e1cc,global route,4,25.1,0.0,7.2,0,,,,balance in the tree stage (KW_CLOCK_BALANCE=1) and the flow's global-route stage; slack on placement estimates after the tree stage's repair; 10154 hold buffers; global route slow: insertion 397.3 ps spread 50.1 ps skew 101.6 ps; fast: 283.3 / 49.0 / 81.1 ps; insertion too high
 full-9,2026-12-23,a77e1cc,GDS and whole sign-off run,4,32.2,0.0,0.4,0,0,51330,9776,release run: make signoff NUM_CORES=8 from a fresh clone of 0c079d6 (111 min in all); SIGNOFF PASS with 28 checks and with --release from the project tree 29 (lock included); every stage's database equal to full-8's; own checks fail clock_tree (125.6 ps skew slow) and utilization (50.4%) only
 cts-b7,2026-12-23,a77e1cc,clock tree and global route (stopped),4,,,,,,,,full-7's tree stage with repair_clock_nets -max_wire_length 50 and an ICGx8DC region gate before the balance: latest register 547.5 ps before balancing; stopped
+full-10,2026-12-24,a77e1cc,GDS and whole sign-off run,4,32.2,0.0,0.4,0,0,51330,9776,make signoff NUM_CORES=8 from a clean clone of 1bb989b; SIGNOFF PASS with 28 checks (lock not applicable in a clone); every figure equal to full-9's; own checks: clock_tree 345.2 ps / 125.6 ps slow; the four-state script of c1c8f89 passes on its netlist (three self-tests); SRAM power row retried on it and refused
+cts-s1,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,full-10's placement with -num_static_layers 4: same tree as the release; global route slow 376.4 / 112.9 / 149.8 ps (insertion / spread / skew); fast 274.9 / 97.8 / 121.4 ps
+cts-s2,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,as cts-s1 with -num_static_layers 5: same tree and figures
+cts-s3,2026-12-24,a77e1cc,clock tree (stopped),4,,,,,,,,-sink_clustering_levels 1: the tool still clusters twice (more than 400 first-level clusters); same tree; stopped
+cts-s4,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,-sink_clustering_levels 0: H-tree six levels deep to 462 lower clusters; slow 371.8 / 91.1 / 131.3 ps; fast 268.8 / 78.0 / 104.1 ps
+cts-s5,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,as cts-s4 with an ICGx8DC region gate: slow 361.5 / 81.0 / 121.5 ps; fast 268.7 / 78.0 / 104.4 ps
