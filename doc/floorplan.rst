@@ -303,9 +303,10 @@ With two levels of sink clustering, the region's 462 leaf clusters are grouped a
 8 branches. Each branch then reaches 7 to 14 of those groups through one unbalanced net of up to 65 x 69 um, which
 spreads their arrivals by up to 40 ps at global route. ``KW_CLOCK_CLUSTER_LEVELS=0`` keeps one level of clustering,
 and the H-tree then runs six levels deep to the leaf clusters. ``KW_REGION_GATE_CELL`` sets the region gate's cell,
-which drives the 92 um trunk to the region's root. With one level and an ``ICGx8DC`` gate, the latest register came
-15 ps earlier and skew fell by 28 ps at the slow corner on global route (run record of the H-tree depth). Both settings
-are off by default until a whole sign-off run has judged them.
+which drives the 92 um trunk to the region's root. With one level and an ``ICGx8DC`` gate, the flow's global route
+with its repair put the latest register 7.5 ps earlier and cut skew by 7.5 ps at the slow corner, read 2.6 ps and
+3.2 ps more at the fast corner, and needed 6,663 hold buffers in the tree stage against 11,593 (run full-11 in the run
+record of the H-tree depth). Both settings are off by default until a whole sign-off run has judged them.
 
 Scan
 ----

@@ -104,7 +104,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_A
   -clk_nets {clk pclk cmb_clk}
 export KW_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 # The region gate drives about 92 um of trunk to the root of the region's tree. ICGx8DC took 10 ps off the latest
-# register at global route against ICGx4, on a tree with one level of sink clustering.
+# register at global route without timing repair against ICGx4, on a tree with one level of sink clustering.
 export KW_REGION_GATE_CELL ?= ICGx4_ASAP7_75t_SL
 export KW_CLOCK_TRUNK_OFFSET = 18
 export KW_CLOCK_GATE_LEAF_CELL = ICGx4_ASAP7_75t_SL

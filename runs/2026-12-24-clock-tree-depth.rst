@@ -118,10 +118,37 @@ that the gate does not move.
 Without timing repair, the unchanged tree (cts-s1) reads 8.4 ps more insertion and 22 ps more skew at the slow corner
 than ``full-10`` at global route, with a different earliest register. That difference was not diagnosed. Taking the
 offset between cts-s1 and ``full-10``'s extracted figures as it is, cts-s5 would read about 330 ps and 97 ps at the slow
-corner and 242 ps and 82 ps at the fast one once extracted. These are estimates.
+corner and 242 ps and 82 ps at the fast one once extracted. Run ``full-11`` below shows that this offset does not carry
+over from one tree to another.
 
-The flow keeps both changes selectable (``KW_CLOCK_CLUSTER_LEVELS``, ``KW_REGION_GATE_CELL``) with the release tree as
-the default, and run ``full-11`` judges them in a whole sign-off run.
+The flow keeps both changes selectable (``KW_CLOCK_CLUSTER_LEVELS``, ``KW_REGION_GATE_CELL``), with the release tree as
+the default.
+
+Run full-11
+-----------
+
+Run ``full-11`` is ``make signoff NUM_CORES=8 KW_CLOCK_CLUSTER_LEVELS=0 KW_REGION_GATE_CELL=ICGx8DC_ASAP7_75t_SL`` on
+commit ``4541420``, restarted at the tree stage on its own synthesis and placement, whose database has the same
+checksum as ``full-10``'s. With the flow's repair, the gain is smaller than the trials showed.
+
+.. list-table:: full-11 against full-10, global route with the flow's repair (insertion / spread / skew, ps)
+   :header-rows: 1
+
+   * - corner
+     - full-10
+     - full-11
+   * - slow
+     - 368.0 / 87.3 / 127.8
+     - 360.5 / 79.8 / 120.3
+   * - fast
+     - 265.2 / 74.2 / 100.3
+     - 267.8 / 77.1 / 103.5
+
+The tree stage's hold repair inserted 6,663 buffers against 11,593 in ``full-10``, and left +25.6 ps of setup and
++11.9 ps of hold on placement estimates. Global route ended without overflow and added 216 hold buffers (405 in
+``full-10``). With ``full-10``'s offset between global route and extraction, ``full-11`` would read about 338 ps and
+118 ps at the slow corner and 250 ps and 102 ps at the fast one (estimate). Detailed routing was still running when
+these figures were recorded, so the run has no extracted figures and no sign-off verdict here.
 
 What is left
 ------------

@@ -58,3 +58,4 @@ cts-s2,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,as
 cts-s3,2026-12-24,a77e1cc,clock tree (stopped),4,,,,,,,,-sink_clustering_levels 1: the tool still clusters twice (more than 400 first-level clusters); same tree; stopped
 cts-s4,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,-sink_clustering_levels 0: H-tree six levels deep to 462 lower clusters; slow 371.8 / 91.1 / 131.3 ps; fast 268.8 / 78.0 / 104.1 ps
 cts-s5,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,as cts-s4 with an ICGx8DC region gate: slow 361.5 / 81.0 / 121.5 ps; fast 268.7 / 78.0 / 104.4 ps
+full-11,2026-12-24,a77e1cc,global route (detailed route running when recorded),4,,,,0,,,,make signoff NUM_CORES=8 KW_CLOCK_CLUSTER_LEVELS=0 KW_REGION_GATE_CELL=ICGx8DC_ASAP7_75t_SL on 4541420 from the tree stage (placement checksum equal to full-10's); tree stage +25.6 / +11.9 ps on placement estimates with 6663 hold buffers (11593 in full-10); global route with repair slow 360.5 / 79.8 / 120.3 ps and fast 267.8 / 77.1 / 103.5 ps (insertion / spread / skew); no extracted figures

@@ -30,7 +30,12 @@ The SRAM power stands open as a tool row (sign-off adds only a positive power to
 `signoff/pending`. The tag `v1.0` adds the run records, the documents and the leaf balance (off) to `0c079d6`; its
 tree stage writes the same database as the release run's. The RTL is frozen at `33b3421`, with one change since (the
 specification's RTL freeze section). Since `v1.0`, synthesis refuses a clock gate over flops whose reset has priority over their
-enable (design review R4-6); the netlist is unchanged by it.
+enable (design review R4-6); the netlist is unchanged by it. Run `full-10`, a clean rebuild of `1bb989b`, gave every
+figure of `full-9` again. The four-state run now powers the combine side up twice and has a third self-test. A fourth
+clock tree attempt (one level of sink clustering and an `ICGx8DC` region gate, both selectable and off by default)
+took 7.5 ps off the insertion delay and the skew at the slow corner at global route, read about 3 ps more at the fast
+one, and cut the tree stage's hold buffers from 11,593 to 6,663 (run `full-11`, record `runs/2026-12-24-clock-tree-depth.rst`). Its whole
+sign-off run has not finished, so it has no extracted figures.
 
 | target (specification) | limit | release run `full-9` | measured by |
 |---|---|---|---|
