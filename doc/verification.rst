@@ -310,6 +310,10 @@ rule cannot see it, and only the flops that it clocks show the fault. The ``pclk
 both power-ups of the case. A shorter power-up sequence or another phase of ``pclk`` at the release would hide the
 fault, and the script would then fail on that self-test.
 
+The copy with the flop clocked from ``clk`` never finishes the case. It waits at the power-down for the testbench's
+limit of 20,000 cycles, about 660 s of the script's 1,200 s time-out, so on a slower machine it can time out, which
+fails the script.
+
 Mutants that the ports cannot show
 ----------------------------------
 
