@@ -67,12 +67,21 @@ proc net_pins {block} {
 # Keep repair off the port nets
 # A hold buffer between a scan input and its port buffer leaves that buffer feeding the region alone. The region's
 # membership rule then claims it, while it stays locked outside the region.
-set port_nets {}
+set kept_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
-    lappend port_nets $net
+    lappend kept_nets $net
+  }
+}
+
+# Keep repair off the scan enable tree
+# On run full-3 electrical repair rebuffered one of its branches, and that net came out of routing at 554 ps of slew.
+foreach net [$block getNets] {
+  if {[string match kw_scan_enable_*_net [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
   }
 }
 
@@ -90,7 +99,7 @@ repair_timing -setup -setup_margin $::env(KW_ECO_SETUP_MARGIN) -verbose
 eco_figures "after setup repair"
 repair_timing -hold -hold_margin $::env(KW_ECO_HOLD_MARGIN) -verbose
 eco_figures "after hold repair"
-foreach net $port_nets {
+foreach net $kept_nets {
   $net setDoNotTouch 0
 }
 
