@@ -306,7 +306,10 @@ and the H-tree then runs six levels deep to the leaf clusters. ``KW_REGION_GATE_
 which drives the 92 um trunk to the region's root. With one level and an ``ICGx8DC`` gate, the flow's global route
 with its repair put the latest register 7.5 ps earlier and cut skew by 7.5 ps at the slow corner, read 2.6 ps and
 3.2 ps more at the fast corner, and needed 6,663 hold buffers in the tree stage against 11,593 (run full-11 in the run
-record of the H-tree depth). Both settings are off by default until a whole sign-off run has judged them.
+record of the H-tree depth). On extracted parasitics the same run read 341.5 ps of insertion delay and 116.4 ps of
+skew at the slow corner (345.2 ps and 125.6 ps with the default tree) and 249.4 ps and 96.1 ps at the fast one (247.8 ps
+and 99.3 ps). Its routed clock leaves left four input ports up to 7.8 ps short of hold, which only the ECO stage
+repairs, so both settings are off by default until ``make signoff`` runs the ECO.
 
 Scan
 ----

@@ -146,9 +146,58 @@ checksum as ``full-10``'s. With the flow's repair, the gain is smaller than the 
 
 The tree stage's hold repair inserted 6,663 buffers against 11,593 in ``full-10``, and left +25.6 ps of setup and
 +11.9 ps of hold on placement estimates. Global route ended without overflow and added 216 hold buffers (405 in
-``full-10``). With ``full-10``'s offset between global route and extraction, ``full-11`` would read about 338 ps and
-118 ps at the slow corner and 250 ps and 102 ps at the fast one (estimate). Detailed routing was still running when
-these figures were recorded, so the run has no extracted figures and no sign-off verdict here.
+``full-10``).
+
+The run was stopped in detailed routing at the end of a session. Its clone was then brought to commit ``f2c94b9``,
+whose flow differs from ``4541420`` only in comments, and ``make signoff`` with the same settings went on from detailed
+routing (1 h 43 min at 8 threads beside other work, 27.4 GB, no violation left). Sign-off failed on hold alone::
+
+    fail hold/func/FF: -0.003485 ns (at least 0), xbar_tx_credit to u_replicator.credit_in_q$_SDFF_PP0_/D
+    fail hold/func_cmb_off/TT: -0.000688 ns (at least 0), scan_in[14] to u_parser.g_slice[0].skid_q[16]$_DFFE_PP_/SI
+    fail hold/func_cmb_off/FF: -0.007811 ns (at least 0), xbar_tx_credit to u_replicator.credit_in_q$_SDFF_PP0_/D
+    fail hold/scan_shift/FF: -0.003485 ns (at least 0), xbar_tx_credit to u_replicator.credit_in_q$_SDFF_PP0_/D
+    SIGNOFF FAIL kwango_moe (not signed off): 27 passed; failed: slack
+
+Each miss is an input port whose budget starts at one port register's clock and ends at another's. On the worst path
+the capture register's leaf buffer (``clkbuf_leaf_99_clk``) took 52 ps at the fast corner, against 30 ps for the
+launch reference's, so the capture clock came 48 ps after the reference. The flow's hold repair saw that leaf only on
+estimates. The ECO stage repairs such misses on the extracted parasitics (ECO record).
+
+.. list-table:: full-11 against full-10, whole run, extracted parasitics
+   :header-rows: 1
+
+   * - figure
+     - full-10 (release tree)
+     - full-11
+   * - insertion delay, slow / fast
+     - 345.2 / 247.8 ps
+     - 341.5 / 249.4 ps
+   * - skew, slow / fast
+     - 125.6 / 99.3 ps
+     - 116.4 / 96.1 ps
+   * - spread of late arrivals, slow / fast
+     -
+     - 78.4 / 71.8 ps
+   * - sign-off's clock skew
+     - 79.9 ps
+     - 71.0 ps
+   * - setup slack (func, slow)
+     - +32.2 ps
+     - +21.5 ps
+   * - hold slack (worst)
+     - +0.4 ps
+     - -7.8 ps (func_cmb_off, fast)
+   * - power, clock network
+     - 74.22 mW, 13.17 mW
+     - 74.36 mW, 13.37 mW
+   * - IR drop, worst rail
+     - 1.995%
+     - 1.989%
+
+The settings take 9.2 ps off the skew at the slow corner and 3.2 ps at the fast one, and the tree stage needs 43%
+fewer hold buffers. The skew stays over 80 ps, so the clock tree row stays pending with these figures. Because the
+tree misses hold at the ports until the ECO stage has run, the settings stay off by default while ``make signoff``
+does not run the ECO.
 
 What is left
 ------------
@@ -157,4 +206,5 @@ On cts-s5 the latest register still sits eight cells from the pin. The pin, the 
 take 141 ps, with two long wires (the gate 57 um from the root buffer, the region root 92 um above the gate), and the
 last stage of gate copies takes 41 ps at a fanout of 21. The always-on side carries two delay buffers (48 ps) to meet
 the region. A faster trunk (M6 and M7 with a wider rule, which the flow cannot assign to one net today) and the leaf
-balance of attempt 3 toward the lower latest arrival are the next steps.
+balance of attempt 3 toward the lower latest arrival are the next steps. Moving the clock pin to the west edge made
+the tree worse (record of the clock pin on the west edge).
