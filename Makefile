@@ -4,7 +4,7 @@ NUM_CORES ?= 6
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/kwango_moe.toml
 
-.PHONY: all test ci model-test bench signoff-front early floorplan-check model signoff own-checks clean layout-picture placement-picture
+.PHONY: all test ci model-test bench signoff-front early floorplan-check model signoff signoff-eco own-checks clean layout-picture placement-picture
 
 all: test
 
@@ -43,6 +43,15 @@ model:
 signoff: finish
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kwango_moe; status=$$?; \
 	bash scripts/own_checks.sh $(FLOW_RESULTS) build/signoff/kwango_moe build/own_checks || status=1; \
+	exit $$status
+
+# Repair the routed block against the parasitics of the last whole sign-off run, then sign off that ECO variant
+# Hold at the ports follows the routed clock leaves, which the flow's own repair sees only as estimates.
+signoff-eco:
+	$(MAKE) eco FLOW_VARIANT=eco ECO_FROM=base ECO_SIGNOFF=build/signoff/kwango_moe
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --out build/signoff/kwango_moe_eco; status=$$?; \
+	bash scripts/own_checks.sh $(FLOW_WORK)/results/asap7/kwango_moe/eco build/signoff/kwango_moe_eco \
+	  build/own_checks_eco || status=1; \
 	exit $$status
 
 # Run the project's own checks on the final database, with the parasitics of the last whole sign-off run
