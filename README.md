@@ -33,9 +33,13 @@ specification's RTL freeze section). Since `v1.0`, synthesis refuses a clock gat
 enable (design review R4-6); the netlist is unchanged by it. Run `full-10`, a clean rebuild of `1bb989b`, gave every
 figure of `full-9` again. The four-state run now powers the combine side up twice and has a third self-test. A fourth
 clock tree attempt (one level of sink clustering and an `ICGx8DC` region gate, both selectable and off by default)
-took 7.5 ps off the insertion delay and the skew at the slow corner at global route, read about 3 ps more at the fast
-one, and cut the tree stage's hold buffers from 11,593 to 6,663 (run `full-11`, record `runs/2026-12-24-clock-tree-depth.rst`). Its whole
-sign-off run has not finished, so it has no extracted figures.
+went through a whole sign-off run (`full-11`, record `runs/2026-12-24-clock-tree-depth.rst`): on extracted parasitics
+341.5 ps of insertion delay and 116.4 ps of skew at the slow corner, 249.4 ps and 96.1 ps at the fast one, 43% fewer
+hold buffers from the tree stage, and sign-off's clock skew 71.0 ps against 79.9 ps. Sign-off failed on hold alone, by
+up to 7.8 ps at four input ports, which the ECO stage repairs (record `runs/2026-12-24-eco-hold.rst`). Its run `eco-11`
+brought the flow's view of hold from -3.7 ps to +10.0 ps with 66 cells, and was still routing when these figures were
+recorded, so the settings stay off until `make signoff` runs the ECO. A fifth attempt, the clock pin on the west edge,
+made the tree worse (151.1 ps of skew at global route, record `runs/2026-12-24-clock-pin-west.rst`) and was not kept.
 
 | target (specification) | limit | release run `full-9` | measured by |
 |---|---|---|---|
@@ -74,6 +78,7 @@ module (`$PYTHON_EXE`) for the layout picture, rumur for the model checks, and P
 | `make signoff NUM_CORES=8` | the flow to GDS, the whole `signoff run`, then the project's own checks on the final database (`make own-checks` alone); about 110 minutes, and the figures repeat exactly at 8 threads |
 | `make cts KW_CLOCK_BALANCE=1` | the tree stage with the leaf balance of the clock tree, which the release leaves off |
 | `make eco FLOW_VARIANT=eco ECO_FROM=base` | repairs the routed database of `ECO_FROM` against the last whole sign-off run's parasitics, reroutes only the changed nets and those whose guides they cross, then writes the variant's final report and GDS (`ECO_STEP=route` repeats the route alone); tried once on `full-3` (runs table, `eco-h`): hold fixed, slew worse, the route still takes 27 GB |
+| `make signoff-eco NUM_CORES=4` | the ECO stage on `base` with the parasitics of its last whole sign-off run, then the whole sign-off of the ECO variant (`build/signoff/kwango_moe_eco`) and the own checks on it; not yet run from end to end |
 | `make handoff FLOW_VARIANT=base SIGNOFF_OUT=build/signoff/kwango_moe` | the hand-off views (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, UPF, bump map, IR maps) in `build/handoff`, each read back and compared with sign-off (integration notes) |
 | `make layout-picture` | draws the routed block from its GDS for this page |
 | `make ir-estimate` | the static IR estimate of each rail on the floorplan |
