@@ -193,9 +193,16 @@ dict for {name state} $cells_after {
     }
   }
 }
+# Clock nets keep their wires. Repair never changes them, and rerouted among fixed wires on run full-11 they left 27
+# spacing violations to the rails at their pins.
 set crossing 0
+set clock_kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_kept
     continue
   }
   set found 0
@@ -226,7 +233,7 @@ foreach net [$block getNets] {
     incr crossing
   }
 }
-puts "eco: wires of $crossing more nets destroyed, whose guides cross a changed cell"
+puts "eco: wires of $crossing more nets destroyed, whose guides cross a changed cell; $clock_kept clock nets kept"
 
 write_db $::env(RESULTS_DIR)/6_0_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc
