@@ -35,18 +35,69 @@ stage as it stands.
 Route
 -----
 
-The route step kept the wires of 66,780 nets and routed 709. At 4 threads it held 23.5 to 24.0 GB, so it can run beside
-a run's placement or tree stage but not beside another detailed route. Its first pass took about 30 minutes over the
-whole block and left 1,813 violations; the second pass stood at 1,293 halfway through. The stage stops after four
-passes (``ECO_ROUTE_END_ITER``). The route was still running when these figures were recorded, so ``eco-11`` has no
-violation count after routing and no sign-off verdict. On run ``full-3`` the same stage left 45 router markers.
+The route step kept the wires of 66,780 nets and routed 709, in 1 h 29 min at 4 threads with a peak of 26.0 GB, so it
+can run beside a run's placement or tree stage but not beside another detailed route. The passes left 1,813, 83, 61
+and 34 violations. Of the 34, 27 were spacing between clock nets and the rails at their pins, and 6 were cut spacing on
+V5 along one net (``net23923``). The clock nets had lost their wires because their guides crossed a new hold buffer,
+and were routed again among fixed wires.
+
+Sign-off
+--------
+
+``signoff run signoff/kwango_moe.toml -D variant=eco`` on the ECO variant passed every check but routing::
+
+    FAIL  routing      5 of 6 items passed, 1781 s
+            fail rules/Lef58CutSpacingTable/V5: 6 in build/signoff/kwango_moe_eco/routing/violations.txt: net23923 at 57.036 39.216 um, ...
+    SIGNOFF FAIL kwango_moe (not signed off): 27 passed; failed: routing
+
+Sign-off's rule check did not report the clock nets' spacing markers of the router. Hold passed in every mode and corner.
+
+.. list-table:: eco-11 against full-11, sign-off
+   :header-rows: 1
+
+   * - figure
+     - full-11
+     - eco-11
+   * - hold slack, worst
+     - -7.8 ps (func_cmb_off, fast)
+     - +4.7 ps (func_cmb_off, fast, ``src_in_data[191]``)
+   * - hold slack, func and scan_shift, fast
+     - -3.5 ps
+     - +8.0 ps
+   * - setup slack (func, slow)
+     - +21.5 ps
+     - +23.0 ps
+   * - sign-off's clock skew
+     - 71.0 ps
+     - 71.4 ps
+   * - power, clock network
+     - 74.36 mW, 13.37 mW
+     - 74.36 mW, 13.37 mW
+   * - IR drop, worst rail
+     - 1.989%
+     - 1.984%
+   * - routing rules
+     - 0
+     - 6 (V5 cut spacing, ``net23923``)
+
+The flow's constraints time one functional mode, so the repair step saw one failing endpoint at -3.7 ps where sign-off
+saw four, and the 10 ps margin that it reached there came out as 4.7 ps in ``func_cmb_off``. The own checks were not run
+on the ECO variant.
+
+Clock nets kept (eco-11b)
+-------------------------
+
+Repair never changes a clock net, so the stage now leaves the wires of every clock net in place (commit ``2c972d3``).
+Run ``eco-11b`` repeated the stage with it at 8 threads: the same 66 cells, 561 nets unrouted by the crossing rule and
+2,114 clock nets kept, 690 nets to route and 1,832 violations after the first pass. It was still routing when this
+record was written, so whether the V5 cut spacing on ``net23923`` comes back is not known.
 
 What is open
 ------------
 
-* The route has to end clean. Where the passes leave violations, the nets around them can be rerouted with
-  ``ECO_STEP=route`` and more passes, at the same memory.
-* The repair step should time each sign-off mode, ``func_cmb_off`` and ``scan_shift`` too, before the margin can be
-  relied on.
+* The route has to end clean. ``net23923``'s vias, and any marker that eco-11b leaves, need a look at the layout;
+  ``ECO_STEP=route`` routes listed nets again with more passes, at the same memory.
+* The repair step should time each sign-off mode, ``func_cmb_off`` and ``scan_shift`` too, so that its margin holds in
+  every mode.
 * ``make signoff-eco`` chains the stage with a whole sign-off of the ECO variant and the own checks on it. It has not
   yet run from end to end.
