@@ -38,8 +38,7 @@ Route
 The route step kept the wires of 66,780 nets and routed 709, in 1 h 29 min at 4 threads with a peak of 26.0 GB, so it
 can run beside a run's placement or tree stage but not beside another detailed route. The passes left 1,813, 83, 61
 and 34 violations. Of the 34, 27 were spacing between clock nets and the rails at their pins, and 6 were cut spacing on
-V5 along one net (``net23923``). The clock nets had lost their wires because their guides crossed a new hold buffer,
-and were routed again among fixed wires.
+V5 along one net (``net23923``).
 
 Sign-off
 --------
@@ -87,10 +86,14 @@ on the ECO variant.
 Clock nets kept (eco-11b)
 -------------------------
 
-Repair never changes a clock net, so the stage now leaves the wires of every clock net in place (commit ``2c972d3``).
-Run ``eco-11b`` repeated the stage with it at 8 threads: the same 66 cells, 561 nets unrouted by the crossing rule and
-2,114 clock nets kept, 690 nets to route and 1,832 violations after the first pass. It was still routing when this
-record was written, so whether the V5 cut spacing on ``net23923`` comes back is not known.
+Repair never changes a clock net, so the stage now leaves the wires of every clock net in place (commit ``2c972d3``),
+on the guess that the clock markers came from rerouting them. Run ``eco-11b`` repeated the stage with it at 8 threads:
+the same 66 cells, 561 nets unrouted by the crossing rule and 2,114 clock nets kept, 690 nets routed in 55 minutes.
+The router again left 33 markers: the same 27 clock-net spacing markers with the clock wires untouched, and the same 6
+cut-spacing markers on ``net23923``. The guess was wrong. The clock markers stand on wires that the whole run's detailed
+route had left clean and that sign-off's rule check passes, so they look like the router's view of fixed clock wires
+next to the rails rather than faults, which was not examined further. The cut-spacing markers on ``net23923`` are
+real, since sign-off reports them. The setting is kept, because it reroutes fewer nets.
 
 What is open
 ------------

@@ -193,8 +193,7 @@ dict for {name state} $cells_after {
     }
   }
 }
-# Clock nets keep their wires. Repair never changes them, and rerouted among fixed wires on run full-11 they left 27
-# spacing violations to the rails at their pins.
+# Clock nets keep their wires, since repair never changes them
 set crossing 0
 set clock_kept 0
 foreach net [$block getNets] {
