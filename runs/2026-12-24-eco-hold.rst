@@ -93,7 +93,8 @@ The router again left 33 markers: the same 27 clock-net spacing markers with the
 cut-spacing markers on ``net23923``. The guess was wrong. The clock markers stand on wires that the whole run's detailed
 route had left clean and that sign-off's rule check passes, so they look like the router's view of fixed clock wires
 next to the rails rather than faults, which was not examined further. The cut-spacing markers on ``net23923`` are
-real, since sign-off reports them. The setting is kept, because it reroutes fewer nets.
+real, since sign-off reports them. The setting is kept, because it reroutes fewer nets. Sign-off of ``eco-11b``
+gave the same verdict as that of ``eco-11`` (routing alone, the same 6 markers), with hold +4.6 ps and setup +23.0 ps.
 
 What is open
 ------------

@@ -61,4 +61,4 @@ cts-s5,2026-12-24,a77e1cc,clock tree and global route without repair,4,,,,,,,,as
 full-11,2026-12-24,a77e1cc,GDS and whole sign-off run,4,21.5,0.0,-7.8,0,0,51330,,make signoff NUM_CORES=8 KW_CLOCK_CLUSTER_LEVELS=0 KW_REGION_GATE_CELL=ICGx8DC_ASAP7_75t_SL on 4541420 from the tree stage (placement checksum equal to full-10's); stopped in detailed route and resumed there on f2c94b9 (flow differs in comments only); 6663 tree-stage and 216 global-route hold buffers; detailed route 1 h 43 min at 27.4 GB; SIGNOFF FAIL on slack alone: hold -7.8 ps at xbar_tx_credit (func_cmb_off fast) and -3.5 ps (func and scan_shift fast) -0.7 ps (func_cmb_off typical at scan_in[14]); own checks: clock tree 341.5 / 116.4 ps slow and 249.4 / 96.1 ps fast (insertion / skew; extracted) against 345.2 / 125.6 and 247.8 / 99.3 for full-10; sign-off clock skew 71.0 ps; power 74.36 mW (clock 13.37 mW); IR 1.989%; clock supply clamps scan shift four-state SLVT share pass
 cts-w1,2026-12-24,a77e1cc,global route,4,,,,0,,,,clk on the west edge at the region centre (root buffer and region gate in the west column) with full-11 tree settings; floorplan to global route with repair at 4 threads on full-11 synthesis; slow 386.9 / 111.3 / 151.1 ps and fast 305.9 / 117.8 / 144.0 ps (full-11: 360.5 / 79.8 / 120.3 and 267.8 / 77.1 / 103.5); region root 30.7 ps earlier but the always-on tree 60 ps of wire from its root and no delay buffer to balance; 12591 tree-stage hold buffers; not kept (record 2026-12-24-clock-pin-west)
 eco-11,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0.0,4.7,,6,51330,,make eco FLOW_VARIANT=eco ECO_FROM=base NUM_CORES=4 on full-11 (commit 713b44e) with its sign-off parasitics: flow view of hold -3.7 to +10.0 ps; 66 cells added; 129 changed and 580 crossing nets rerouted (709); route 1 h 29 min at 26.0 GB; router left 34 violations (27 clock-net to rail spacing; 6 V5 cut spacing on net23923); signoff -D variant=eco: SIGNOFF FAIL on routing alone (6 V5 cut spacing on net23923); hold +4.7 ps func_cmb_off fast; +8.0 ps func and scan_shift fast; setup +23.0 ps; IR 1.984%; 74.36 mW; own checks not run
-eco-11b,2026-12-24,a77e1cc,ECO repair and route,4,,,,,33,51330,,as eco-11 at 8 threads with commit 2c972d3 (clock nets keep their wires): 561 crossing nets and 2114 clock nets kept; 690 nets routed in 55 min; router left the same 33 markers (27 clock-net to rail spacing on untouched clock wires; 6 V5 cut spacing on net23923); sign-off running at landing
+eco-11b,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0.0,4.6,,6,51330,,as eco-11 at 8 threads with commit 2c972d3 (clock nets keep their wires): 561 crossing nets and 2114 clock nets kept; 690 nets routed in 55 min; router left the same 33 markers (27 clock-net to rail spacing on untouched clock wires; 6 V5 cut spacing on net23923); signoff -D variant=eco2: SIGNOFF FAIL on routing alone (the same 6 markers); hold +4.6 ps; setup +23.0 ps; IR 1.984%; 74.36 mW; own checks not run

@@ -39,8 +39,8 @@ hold buffers from the tree stage, and sign-off's clock skew 71.0 ps against 79.9
 up to 7.8 ps at four input ports, which the ECO stage repairs (record `runs/2026-12-24-eco-hold.rst`). Its run `eco-11`
 repaired them with 66 hold buffers on the extracted parasitics. Sign-off of that ECO variant then passed every check
 but routing: hold +4.7 ps at the worst (`func_cmb_off`, fast corner), setup +23.0 ps, and 6 V5 cut-spacing markers
-on one rerouted net. Its repeat `eco-11b`, with the clock nets' wires kept, left the same
-markers. The settings stay off by default
+on one rerouted net. Its repeat `eco-11b`, with the clock nets' wires kept, gave the
+same verdict. The settings stay off by default
 until `make signoff` runs the ECO. A fifth attempt, the clock pin on the west edge,
 made the tree worse (151.1 ps of skew at global route, record `runs/2026-12-24-clock-pin-west.rst`) and was not kept.
 
