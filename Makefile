@@ -4,7 +4,7 @@ NUM_CORES ?= 6
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/kwango_moe.toml
 
-.PHONY: all test ci model-test bench signoff-front early floorplan-check model signoff signoff-eco own-checks clean layout-picture placement-picture
+.PHONY: all test ci model-test bench signoff-front early floorplan-check model signoff signoff-final own-checks clean layout-picture placement-picture
 
 all: test
 
@@ -39,24 +39,28 @@ floorplan-check: ci-place
 model:
 	bash formal/run_models.sh
 
-# Rebuild the flow to GDS, run the whole sign-off, then the project's own checks on the final database
+# Rebuild the flow to GDS, repair that database by ECO on sign-off's extraction, then run the whole sign-off and the
+# project's own checks on the ECO's database
+# Hold at the ports follows the routed clock leaves, which the flow's own repair sees only as estimates: the ECO
+# repairs against the parasitics that sign-off extracts from the routed block, in each timing mode.
+ECO_VARIANT ?= eco
+SIGNOFF_EXTRACT_OUT ?= build/signoff/kwango_moe_extract
+SIGNOFF_OUT_FINAL ?= build/signoff/kwango_moe
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/kwango_moe; status=$$?; \
-	bash scripts/own_checks.sh $(FLOW_RESULTS) build/signoff/kwango_moe build/own_checks || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --only parasitics --out $(SIGNOFF_EXTRACT_OUT)
+	$(MAKE) eco FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) ECO_SIGNOFF=$(SIGNOFF_EXTRACT_OUT)
+	$(MAKE) signoff-final
 
-# Repair the routed block against the parasitics of the last whole sign-off run, then sign off that ECO variant
-# Hold at the ports follows the routed clock leaves, which the flow's own repair sees only as estimates.
-signoff-eco:
-	$(MAKE) eco FLOW_VARIANT=eco ECO_FROM=base ECO_SIGNOFF=build/signoff/kwango_moe
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco --out build/signoff/kwango_moe_eco; status=$$?; \
-	bash scripts/own_checks.sh $(FLOW_WORK)/results/asap7/kwango_moe/eco build/signoff/kwango_moe_eco \
-	  build/own_checks_eco || status=1; \
+# Run the whole sign-off and the own checks on the ECO's database
+signoff-final:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(ECO_VARIANT) --out $(SIGNOFF_OUT_FINAL); status=$$?; \
+	bash scripts/own_checks.sh $(FLOW_WORK)/results/asap7/kwango_moe/$(ECO_VARIANT) $(SIGNOFF_OUT_FINAL) \
+	  build/own_checks || status=1; \
 	exit $$status
 
 # Run the project's own checks on the final database, with the parasitics of the last whole sign-off run
 own-checks:
-	bash scripts/own_checks.sh $(FLOW_RESULTS) build/signoff/kwango_moe build/own_checks
+	bash scripts/own_checks.sh $(FLOW_WORK)/results/asap7/kwango_moe/$(ECO_VARIANT) $(SIGNOFF_OUT_FINAL) build/own_checks
 
 clean:
 	rm -rf build/*

@@ -241,7 +241,7 @@ Tree
 ~~~~
 
 The tree is built from SLVT buffers (``BUFx12_ASAP7_75t_SL`` and ``BUFx16f_ASAP7_75t_SL``, with a
-``BUFx24_ASAP7_75t_SL`` root) with balanced levels and two levels of sink clustering, with the clock wires estimated
+``BUFx24_ASAP7_75t_SL`` root) with balanced levels and one level of sink clustering, with the clock wires estimated
 on M5, and the flow routes clocks on M4 to M7. The SRAM clock pins are taken off their nets before the tree is built,
 so that the tree builder does not give them a macro tree of their own. After the tree is built, each SRAM clock pin
 gets a ``BUFx16f_ASAP7_75t_SL`` of its own, driven from the leaf net of the nearest pad buffer and placed next to the
@@ -308,8 +308,8 @@ with its repair put the latest register 7.5 ps earlier and cut skew by 7.5 ps at
 3.2 ps more at the fast corner, and needed 6,663 hold buffers in the tree stage against 11,593 (run full-11 in the run
 record of the H-tree depth). On extracted parasitics the same run read 341.5 ps of insertion delay and 116.4 ps of
 skew at the slow corner (345.2 ps and 125.6 ps with the default tree) and 249.4 ps and 96.1 ps at the fast one (247.8 ps
-and 99.3 ps). Its routed clock leaves left four input ports up to 7.8 ps short of hold, which only the ECO stage
-repairs, so both settings are off by default until ``make signoff`` runs the ECO.
+and 99.3 ps). Its routed clock leaves left four input ports up to 7.8 ps short of hold, which the ECO stage repairs
+on sign-off's extraction. ``make signoff`` runs that stage, and one level with an ``ICGx8DC`` gate is the default.
 
 Scan
 ----

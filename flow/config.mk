@@ -99,15 +99,15 @@ export POST_CTS_TCL = $(KW_FLOW)/scripts/cts_post.tcl
 # wire took up to 47 ps to its farthest load and spread the arrivals on one net by up to 40 ps at global route. With
 # one level (KW_CLOCK_CLUSTER_LEVELS=0) the H-tree runs six levels deep to the leaves, and the tree stage inserted
 # 6,663 hold buffers against 11,593 (run full-11). That tree misses hold at four input ports by up to 7.8 ps once
-# routed, which only the ECO stage repairs, so the default stays at two levels until make signoff runs the ECO.
-export KW_CLOCK_CLUSTER_LEVELS ?= 2
+# routed, which the ECO stage of make signoff repairs on sign-off's extraction.
+export KW_CLOCK_CLUSTER_LEVELS ?= 0
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -balance_levels -sink_clustering_levels $(KW_CLOCK_CLUSTER_LEVELS) \
   -clk_nets {clk pclk cmb_clk}
 export KW_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 # The region gate drives about 92 um of trunk to the root of the region's tree. ICGx8DC took 10 ps off the latest
 # register at global route without timing repair against ICGx4, on a tree with one level of sink clustering.
-export KW_REGION_GATE_CELL ?= ICGx4_ASAP7_75t_SL
+export KW_REGION_GATE_CELL ?= ICGx8DC_ASAP7_75t_SL
 export KW_CLOCK_TRUNK_OFFSET = 18
 export KW_CLOCK_GATE_LEAF_CELL = ICGx4_ASAP7_75t_SL
 export KW_CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_SL

@@ -94,40 +94,57 @@ flow-%:
 
 # ECO on a routed database, as its own flow variant: make eco FLOW_VARIANT=eco ECO_FROM=base
 # Repairs timing and electrical misses with the parasitics of the last whole sign-off run of ECO_FROM, routes only
-# the changed nets, then writes the stock final report and GDS of the variant. ECO_STEP=route starts again from the
-# repaired database, after a detailed route that stopped on DRT-1231 and listed the nets to route as well.
+# the changed nets, then writes the stock final report and GDS of the variant. Repair runs one pass a timing mode:
+# the flow's constraints first (slew, capacitance, setup and hold), then hold in each of sign-off's modes.
+# ECO_STEP=route starts again from the repaired database, after a detailed route that stopped on DRT-1231 and listed
+# the nets to route as well; ECO_STEP=passes runs the repair passes alone.
 ECO_FROM ?= base
 ECO_SIGNOFF ?= build/signoff/kwango_moe
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
-ECO_ROUTE_END_ITER ?= 4
+ECO_ROUTE_END_ITER ?= 12
 ECO_STEP ?= repair
+# Passes as name:constraints:full repair, in order
+ECO_PASSES ?= flow:$(ECO_FLOW_SDC):1 func_cmb_off:$(ECO_SDC_DIR)/kwango_moe_func_cmb_off.sdc:0 \
+  scan_shift:$(ECO_SDC_DIR)/kwango_moe_scan_shift.sdc:0 func:$(ECO_SDC_DIR)/kwango_moe_func.sdc:0
+ECO_FLOW_SDC = $(CURDIR)/flow/sdc/kwango_moe_flow.sdc
+ECO_SDC_DIR = $(CURDIR)/flow/sdc
 ECO_SOURCE = $(FLOW_WORK)/results/asap7/kwango_moe/$(ECO_FROM)
 eco:
 	@test "$(FLOW_VARIANT)" != "$(ECO_FROM)" || { echo "eco: FLOW_VARIANT must differ from ECO_FROM"; exit 1; }
-	@test "$(ECO_STEP)" = repair || test "$(ECO_STEP)" = route || { echo "eco: ECO_STEP is repair or route"; exit 1; }
+	@test "$(ECO_STEP)" = repair || test "$(ECO_STEP)" = route || test "$(ECO_STEP)" = passes || \
+	  { echo "eco: ECO_STEP is repair, passes or route"; exit 1; }
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	if [ "$(ECO_STEP)" = repair ]; then \
-	  rm -f $(FLOW_RESULTS)/6_0_eco_reroute.txt && \
+	if [ "$(ECO_STEP)" != route ]; then \
+	  rm -f $(FLOW_RESULTS)/6_0_eco_reroute.txt $(FLOW_RESULTS)/6_0_eco_changed.txt $(FLOW_RESULTS)/6_0_eco_*.odb && \
 	  cp $(ECO_SOURCE)/6_final.odb $(FLOW_RESULTS)/eco_in.odb && \
-	  cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/eco_in.sdc && \
-	  cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(FLOW_RESULTS)/ && \
-	  /usr/bin/time -v -o $(FLOW_LOGS)/6_0_eco.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco KW_ECO_SPEF_SLOW=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef \
-	    KW_ECO_SPEF_FAST=$(abspath $(ECO_SIGNOFF))/parasitics/FF.spef KW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    KW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) KW_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	    KW_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) > /dev/null; \
-	  grep "^eco: \|^\[ERROR\|^Error" $(FLOW_LOGS)/6_0_eco.log; \
-	  grep "Elapsed (wall\|Maximum resident" $(FLOW_LOGS)/6_0_eco.time; \
-	  grep -q "^eco: repaired database written" $(FLOW_LOGS)/6_0_eco.log || exit 1; \
+	  cp $(ECO_SOURCE)/1_2_yosys.v $(ECO_SOURCE)/1_2_yosys.sdc $(ECO_SOURCE)/2_floorplan.odb $(FLOW_RESULTS)/ && \
+	  from=eco_in && \
+	  for pass in $(ECO_PASSES); do \
+	    name=$${pass%%:*}; rest=$${pass#*:}; sdc=$${rest%:*}; full=$${rest##*:}; \
+	    test -f $$sdc || { echo "eco: no constraints $$sdc"; exit 1; }; \
+	    /usr/bin/time -v -o $(FLOW_LOGS)/6_0_eco_$$name.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_$$name KW_ECO_IN=$$from KW_ECO_OUT=6_0_eco_$$name KW_ECO_SDC=$$sdc \
+	      KW_ECO_FULL=$$full KW_ECO_SPEF_SLOW=$(abspath $(ECO_SIGNOFF))/parasitics/SS.spef \
+	      KW_ECO_SPEF_FAST=$(abspath $(ECO_SIGNOFF))/parasitics/FF.spef KW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	      KW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) KW_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	      KW_ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) > /dev/null; \
+	    grep "^eco: \|^\[ERROR\|^Error" $(FLOW_LOGS)/6_0_eco_$$name.log; \
+	    grep "Elapsed (wall\|Maximum resident" $(FLOW_LOGS)/6_0_eco_$$name.time; \
+	    grep -q "^eco: repaired database written" $(FLOW_LOGS)/6_0_eco_$$name.log || exit 1; \
+	    from=6_0_eco_$$name; \
+	  done && \
+	  cp $(FLOW_RESULTS)/$$from.odb $(FLOW_RESULTS)/6_0_eco.odb && \
+	  cp $(FLOW_RESULTS)/6_0_eco_flow.sdc $(FLOW_RESULTS)/6_0_eco.sdc; \
 	fi
+	test "$(ECO_STEP)" != passes || exit 0; \
 	/usr/bin/time -v -o $(FLOW_LOGS)/6_0_eco_route.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route KW_ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) > /dev/null; \
 	grep "^eco route: \|^\[ERROR\|^Error" $(FLOW_LOGS)/6_0_eco_route.log; \
 	grep "Elapsed (wall\|Maximum resident" $(FLOW_LOGS)/6_0_eco_route.time; \
-	grep -q "^eco route: written" $(FLOW_LOGS)/6_0_eco_route.log
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
-	$(ORFS) do-6_report
+	grep -q "^eco route: written" $(FLOW_LOGS)/6_0_eco_route.log && \
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc && \
+	$(ORFS) do-6_report && \
 	$(ORFS) do-gds

@@ -1,7 +1,19 @@
-# ECO on the routed database
+# One pass of the ECO on the routed database
+# The ECO repairs in one pass per timing mode, since sign-off's modes set their own port budgets and case analysis:
+# on run eco-11 the flow's constraints read 10.0 ps of hold slack and sign-off's func_cmb_off mode 4.7 ps. The first
+# pass reads the flow's constraints and repairs slew, capacitance, setup and hold; each later pass reads one of
+# sign-off's mode constraints and repairs hold. Each pass reads KW_ECO_IN.odb and writes KW_ECO_OUT.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_in.odb eco_in.sdc
+# Load with no constraints, which the pass's own constraints then set in full
+# Read over another mode's written constraints, the port delays would be set again with other reference pins.
+set no_sdc $::env(RESULTS_DIR)/6_0_eco_none.sdc
+close [open $no_sdc w]
+load_design $::env(KW_ECO_IN).odb [file tail $no_sdc]
+set pass_sdc $::env(KW_ECO_SDC)
+set full_repair $::env(KW_ECO_FULL)
+set changed_list $::env(RESULTS_DIR)/6_0_eco_changed.txt
+puts "eco: pass $::env(KW_ECO_OUT) from $::env(KW_ECO_IN) with [file tail $pass_sdc]"
 source $::env(KW_FLOW)/scripts/region_legalize.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -35,9 +47,24 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
+# Estimate the nets that earlier passes changed, whose extraction no longer fits their pins
+set estimated 0
+if {[file exists $changed_list]} {
+  set stream [open $changed_list]
+  foreach name [lsort -unique [split [string trim [read $stream]] \n]] {
+    set net [get_nets -quiet $name]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
+  }
+  close $stream
+}
+puts "eco: $estimated nets changed by earlier passes estimated from placement"
+
 # Time with the built tree's port budgets, as sign-off does after its SPEF
 set ::clock_tree_built 1
-source $::env(KW_FLOW_SDC)
+source $pass_sdc
 set_propagated_clock [all_clocks]
 eco_figures "before repair"
 
@@ -90,13 +117,15 @@ set cells_before [placement_state $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
 
-# Repair slew, capacitance and fanout
-repair_design -slew_margin $::env(KW_ECO_SLEW_MARGIN) -cap_margin $::env(KW_ECO_CAP_MARGIN) -verbose
-eco_figures "after electrical repair"
+# Repair slew, capacitance and fanout, and setup, in the first pass
+if {$full_repair} {
+  repair_design -slew_margin $::env(KW_ECO_SLEW_MARGIN) -cap_margin $::env(KW_ECO_CAP_MARGIN) -verbose
+  eco_figures "after electrical repair"
+  repair_timing -setup -setup_margin $::env(KW_ECO_SETUP_MARGIN) -verbose
+  eco_figures "after setup repair"
+}
 
-# Repair setup, then hold
-repair_timing -setup -setup_margin $::env(KW_ECO_SETUP_MARGIN) -verbose
-eco_figures "after setup repair"
+# Repair hold
 repair_timing -hold -hold_margin $::env(KW_ECO_HOLD_MARGIN) -verbose
 eco_figures "after hold repair"
 foreach net $kept_nets {
@@ -155,6 +184,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # The global router's incremental pass drops most of them itself.
 set cells_after [placement_state $block]
 set changed_nets 0
+set changed_names {}
 set destroyed 0
 dict for {name pins} [net_pins $block] {
   set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
@@ -169,6 +199,7 @@ dict for {name pins} [net_pins $block] {
     continue
   }
   incr changed_nets
+  lappend changed_names $name
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -234,6 +265,13 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $crossing more nets destroyed, whose guides cross a changed cell; $clock_kept clock nets kept"
 
-write_db $::env(RESULTS_DIR)/6_0_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc
+# List the changed nets for the later passes
+set stream [open $changed_list a]
+foreach name $changed_names {
+  puts $stream $name
+}
+close $stream
+
+write_db $::env(RESULTS_DIR)/$::env(KW_ECO_OUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(KW_ECO_OUT).sdc
 puts "eco: repaired database written in [expr {[clock seconds] - $started}] s"

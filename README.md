@@ -40,8 +40,8 @@ up to 7.8 ps at four input ports, which the ECO stage repairs (record `runs/2026
 repaired them with 66 hold buffers on the extracted parasitics. Sign-off of that ECO variant then passed every check
 but routing: hold +4.7 ps at the worst (`func_cmb_off`, fast corner), setup +23.0 ps, and 6 V5 cut-spacing markers
 on one rerouted net. Its repeat `eco-11b`, with the clock nets' wires kept, gave the
-same verdict. The settings stay off by default
-until `make signoff` runs the ECO. A fifth attempt, the clock pin on the west edge,
+same verdict. `make signoff` now runs the ECO stage, and both settings are the default; its first whole run from a
+clean checkout has not finished yet. A fifth attempt, the clock pin on the west edge,
 made the tree worse (151.1 ps of skew at global route, record `runs/2026-12-24-clock-pin-west.rst`) and was not kept.
 
 | target (specification) | limit | release run `full-9` | measured by |
@@ -78,11 +78,10 @@ module (`$PYTHON_EXE`) for the layout picture, rumur for the model checks, and P
 | `make bench` | the top-level testbench, eleven runs |
 | `make model` | the Murphi model checks (outside CI, about 4 minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow`, through the GDS |
-| `make signoff NUM_CORES=8` | the flow to GDS, the whole `signoff run`, then the project's own checks on the final database (`make own-checks` alone); about 110 minutes, and the figures repeat exactly at 8 threads |
+| `make signoff NUM_CORES=8` | the flow to GDS (variant `base`), sign-off's extraction of it (`--only parasitics`), the ECO stage (variant `eco`), then the whole `signoff run` of the ECO's database in `build/signoff/kwango_moe` and the project's own checks on it (`make signoff-final` repeats these two, `make own-checks` the last); the figures repeat exactly at 8 threads |
 | `make cts KW_CLOCK_BALANCE=1` | the tree stage with the leaf balance of the clock tree, which the release leaves off |
-| `make eco FLOW_VARIANT=eco ECO_FROM=base` | repairs the routed database of `ECO_FROM` against the last whole sign-off run's parasitics, reroutes only the changed nets and those whose guides they cross, then writes the variant's final report and GDS (`ECO_STEP=route` repeats the route alone); tried on `full-3` (`eco-h`) and `full-11` (`eco-11`, record `runs/2026-12-24-eco-hold.rst`): hold fixed in every mode, the route takes about 26 GB at 4 threads and 1.5 hours, and left one net with 6 cut-spacing markers |
-| `make signoff-eco NUM_CORES=4` | the ECO stage on `base` with the parasitics of its last whole sign-off run, then the whole sign-off of the ECO variant (`build/signoff/kwango_moe_eco`) and the own checks on it; not yet run from end to end |
-| `make handoff FLOW_VARIANT=base SIGNOFF_OUT=build/signoff/kwango_moe` | the hand-off views (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, UPF, bump map, IR maps) in `build/handoff`, each read back and compared with sign-off (integration notes) |
+| `make eco FLOW_VARIANT=eco ECO_FROM=base ECO_SIGNOFF=DIR` | repairs the routed database of `ECO_FROM` against sign-off's parasitics in `DIR`, one pass a timing mode (the flow's constraints, then hold in `func_cmb_off`, `scan_shift` and `func`), reroutes only the changed nets and those whose guides they cross, then writes the variant's final report and GDS (`ECO_STEP=passes` runs the repair alone, `ECO_STEP=route` the route alone); the route takes about 26 GB |
+| `make handoff FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/kwango_moe` | the hand-off views (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, UPF, bump map, IR maps) in `build/handoff`, each read back and compared with sign-off (integration notes) |
 | `make layout-picture` | draws the routed block from its GDS for this page |
 | `make ir-estimate` | the static IR estimate of each rail on the floorplan |
 
