@@ -12,6 +12,13 @@ release run ``full-9`` rebuilt the same database from a fresh clone, and its vie
 (release record). The block is still not signed off, because two of the project's own checks miss: clock skew and
 starting utilization. Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
+The flow has since changed its clock tree (one level of sink clustering and an ``ICGx8DC`` region gate) and ends in an
+ECO stage that repairs hold on sign-off's extraction in every mode. Its first database, run ``eco-11c`` (the ECO of run
+``full-11``), gives SIGNOFF PASS, and ``make handoff`` built its views and read them back (320 of 320 items, every
+worst slack equal to sign-off's). Its hold margin inside the block is 7.9 ps at the fast corner in every mode, against
+0.4 ps on the release run. The tables below keep the release tree's figures of run ``full-7`` until the next release
+moves them to the new tree; clock arrival and port timing differ on the new database.
+
 Placing the block
 -----------------
 

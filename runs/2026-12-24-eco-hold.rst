@@ -96,12 +96,140 @@ next to the rails rather than faults, which was not examined further. The cut-sp
 real, since sign-off reports them. The setting is kept, because it reroutes fewer nets. Sign-off of ``eco-11b``
 gave the same verdict as that of ``eco-11`` (routing alone, the same 6 markers), with hold +4.6 ps and setup +23.0 ps.
 
+Router markers on the tree's root nets (rt1)
+--------------------------------------------
+
+The 27 clock markers stand on exactly the 10 nets that carry a non-default rule from the tree stage (``clk``,
+``cmb_clk``, ``pclk`` and the first two levels of each tree, ``CTS_NDR_0`` to ``CTS_NDR_2``, double spacing). Read back
+from the database, their wires at the cells' pins stand closer to the rails than that rule, which the whole run's
+route, laying them out itself, had not flagged. Sign-off's routing check holds such nets to the LEF's spacing, and says
+so (``note: nets with a non-default rule were held to the LEF's spacing, not to that rule's``). The cut-spacing
+markers of ``net23923`` are the router's own: the net, 40 um from the new hold buffer ``hold23923`` to the existing
+``hold18399``, runs on M6 and steps six times between the neighbouring tracks at y 39.184 and 39.248 um, each step
+two V5 cuts 64 nm apart, whose 32 nm gap is under the 34 nm of V5's spacing table. The route stopped after its fourth
+pass, because earlier the later passes had grown memory to 43 GB while markers stood.
+
+The route step now takes the rule off the wired nets for the route and puts it back after, and runs up to 12 passes
+(commit ``2ea43f8``). Run ``rt1`` routed the repaired database of ``eco-11b`` again with it (``ECO_STEP=route``, 8
+threads): the passes left 1,804, 62, 31, 6 and 6 markers, and the fifth (stubborn tiles) none, at a peak of 26.3 GB;
+53 minutes in all, 14 of them pin access. ``signoff run --only routing -D variant=rt1`` passed (6 of 6 items).
+
+One repair pass a mode (eco-11c)
+--------------------------------
+
+The repair step now runs one pass a timing mode, each a session of its own that loads the previous pass's database
+with no constraints and reads one set in full: the flow's constraints (slew, capacitance, setup and hold), then hold
+with sign-off's ``func_cmb_off``, ``scan_shift`` and ``func`` constraints. A later pass estimates from placement the
+nets that earlier passes changed, whose extraction no longer fits their pins; whether ``est::estimate_parasitic_net``
+replaced the read SPEF of those nets was not checked apart from the slacks below. Run ``eco-11c`` (variant ``mp1``) is
+``make eco`` of commit ``2ea43f8`` on ``full-11`` with sign-off's parasitics (``--only parasitics`` gives the same SPEF
+as the whole run, header aside, in 15 minutes at 2 threads)::
+
+    eco: pass 6_0_eco_flow from eco_in with kwango_moe_flow.sdc
+    eco: before repair: setup 21.5 ps (0 endpoints), hold -3.7 ps (1 endpoints), 0 slew and 0 capacitance pins over
+    eco: after hold repair: setup 21.5 ps (0 endpoints), hold 10.0 ps (0 endpoints), 0 slew and 0 capacitance pins over
+    eco: repair added 66 cells, resized 0 and removed 0
+    eco: pass 6_0_eco_func_cmb_off from 6_0_eco_flow with kwango_moe_func_cmb_off.sdc
+    eco: before repair: setup 49.2 ps (0 endpoints), hold 5.9 ps (0 endpoints), 0 slew and 0 capacitance pins over
+    eco: after hold repair: setup 49.2 ps (0 endpoints), hold 10.2 ps (0 endpoints), 0 slew and 0 capacitance pins over
+    eco: repair added 64 cells, resized 0 and removed 0
+    eco: pass 6_0_eco_scan_shift from 6_0_eco_func_cmb_off with kwango_moe_scan_shift.sdc
+    eco: before repair: setup 766.7 ps (0 endpoints), hold 10.8 ps (0 endpoints), 0 slew and 0 capacitance pins over
+    eco: pass 6_0_eco_func from 6_0_eco_scan_shift with kwango_moe_func.sdc
+    eco: before repair: setup 21.5 ps (0 endpoints), hold 10.0 ps (0 endpoints), 0 slew and 0 capacitance pins over
+
+The first pass repeated ``eco-11b`` to the cell. In ``func_cmb_off`` the port budgets follow the mean arrival of the
+always-on registers alone, and the pass found 5.9 ps against the flow's 10.0 ps and added 64 hold buffers. The passes
+took 10, 8, 7 and 7 minutes at 4 threads, 3.8 GB each. The route had 1,003 nets without wires (257 changed and 772
+whose guides crossed a changed cell, counted over both passes) and kept 66,550; the passes left 2,319, 88, 51, 11 and 11 markers and the fifth none, in 46
+minutes at 8 threads with a peak of 26.8 GB.
+
+``signoff run signoff/kwango_moe.toml -D variant=mp1 -j 6`` on the ECO's database, in 33 minutes::
+
+    PASS  routing      6 of 6 items passed, 1323 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  slack        54 of 54 items passed, 580 s
+    figures: ... setup_slack_ns=0.022981 hold_slack_ns=0.007877 ... power_mw=74.366 ...
+    SIGNOFF PASS kwango_moe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` reads not applicable in a clone that has no copy of the locked limits beside it; the run in the project's own
+checkout compares them.
+
+.. list-table:: eco-11c against full-11 and eco-11, sign-off
+   :header-rows: 1
+
+   * - figure
+     - full-11
+     - eco-11
+     - eco-11c
+   * - hold slack, worst
+     - -7.8 ps (func_cmb_off, fast)
+     - +4.7 ps (func_cmb_off, fast)
+     - +7.9 ps (every mode, fast, ``head_q[41]`` to dispatch SRAM 3's ``wd_in[41]``)
+   * - setup slack (func, slow)
+     - +21.5 ps
+     - +23.0 ps
+     - +23.0 ps
+   * - port-register skew, clk, slow
+     - not read here
+     - not read here
+     - 27.8 ps (func), 26.1 ps (func_cmb_off)
+   * - IR drop, worst rail
+     - 1.989%
+     - 1.984%
+     - 1.984% (VDD), an estimate
+   * - power on the peak window
+     - 74.36 mW
+     - 74.36 mW
+     - 74.37 mW, an estimate
+   * - routing rules
+     - 0
+     - 6
+     - 0
+   * - verdict
+     - FAIL (slack)
+     - FAIL (routing)
+     - PASS
+
+Own checks of eco-11c
+---------------------
+
+``scripts/own_checks.sh`` on the ECO's database with its sign-off parasitics:
+
+.. code-block:: text
+
+   clock_tree     FAIL  slow 341.4 ps insertion, 116.5 ps skew; fast 249.2 ps, 96.2 ps (limits 350 and 80)
+   clock_supply   PASS
+   clamps         PASS  5 of 5 mutants caught
+   scan_shift     PASS  11637 of 11637 scan flops on the 16 chains
+   fourstate      PASS  1465 s
+   vt_share       PASS  SLVT 4.73%
+   utilization    FAIL  no 2_floorplan.odb in the variant
+
+The ECO leaves the clock tree as full-11 built it (341.5 and 116.4 ps there). The utilization check failed because
+the variant had no floorplan database; the stage now copies it from the source run (commit ``2ea43f8``, after
+``eco-11c`` started). Run on ``full-11``'s floorplan, which is the same, it reads 50.4% against 54 +- 3% (FAIL, the
+pending row). With ``macro_mw.fakeregfile_64x64 = -1.70`` on this database, ``signoff run --only power`` refused the
+configuration again (``must be a macro of the layout, with a power above zero``), so the SRAM power row stays a tool
+row.
+
+Hand-off views of eco-11c
+-------------------------
+
+``make handoff -j2 FLOW_VARIANT=mp1 SIGNOFF_OUT=build/signoff/mp1 HANDOFF_OUT=build/handoff_mp1 NUM_CORES=2`` built
+every view from the ECO's database and read each back in 16 minutes:
+
+.. code-block:: text
+
+   ok    func_fast: worst hold slack 7.88 ps against sign-off's 7.88 ps (difference +0.00, tolerance 1.0)
+   ok    func_cmb_off_fast: worst hold slack 7.88 ps against sign-off's 7.88 ps (difference +0.00, tolerance 1.0)
+   handoff check: 320 passed, 0 failed
+
 What is open
 ------------
 
-* The route has to end clean. ``net23923``'s vias, and any marker that eco-11b leaves, need a look at the layout;
-  ``ECO_STEP=route`` routes listed nets again with more passes, at the same memory.
-* The repair step should time each sign-off mode, ``func_cmb_off`` and ``scan_shift`` too, so that its margin holds in
-  every mode.
-* ``make signoff-eco`` chains the stage with a whole sign-off of the ECO variant and the own checks on it. It has not
-  yet run from end to end.
+* ``make signoff`` now chains the flow, sign-off's extraction, the ECO and the whole sign-off of the ECO's database
+  with the own checks (commit ``2ea43f8``). Its first run from a clean checkout is ``full-12``; its figures go to the
+  runs table when it ends.
+* The hold margin of 10 ps in each pass came out as 7.9 ps at sign-off, at an SRAM data pin where the passes read at
+  least 10 ps. The path's wires were not compared between the passes' view and sign-off's extraction.

@@ -62,3 +62,5 @@ full-11,2026-12-24,a77e1cc,GDS and whole sign-off run,4,21.5,0.0,-7.8,0,0,51330,
 cts-w1,2026-12-24,a77e1cc,global route,4,,,,0,,,,clk on the west edge at the region centre (root buffer and region gate in the west column) with full-11 tree settings; floorplan to global route with repair at 4 threads on full-11 synthesis; slow 386.9 / 111.3 / 151.1 ps and fast 305.9 / 117.8 / 144.0 ps (full-11: 360.5 / 79.8 / 120.3 and 267.8 / 77.1 / 103.5); region root 30.7 ps earlier but the always-on tree 60 ps of wire from its root and no delay buffer to balance; 12591 tree-stage hold buffers; not kept (record 2026-12-24-clock-pin-west)
 eco-11,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0.0,4.7,,6,51330,,make eco FLOW_VARIANT=eco ECO_FROM=base NUM_CORES=4 on full-11 (commit 713b44e) with its sign-off parasitics: flow view of hold -3.7 to +10.0 ps; 66 cells added; 129 changed and 580 crossing nets rerouted (709); route 1 h 29 min at 26.0 GB; router left 34 violations (27 clock-net to rail spacing; 6 V5 cut spacing on net23923); signoff -D variant=eco: SIGNOFF FAIL on routing alone (6 V5 cut spacing on net23923); hold +4.7 ps func_cmb_off fast; +8.0 ps func and scan_shift fast; setup +23.0 ps; IR 1.984%; 74.36 mW; own checks not run
 eco-11b,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0.0,4.6,,6,51330,,as eco-11 at 8 threads with commit 2c972d3 (clock nets keep their wires): 561 crossing nets and 2114 clock nets kept; 690 nets routed in 55 min; router left the same 33 markers (27 clock-net to rail spacing on untouched clock wires; 6 V5 cut spacing on net23923); signoff -D variant=eco2: SIGNOFF FAIL on routing alone (the same 6 markers); hold +4.6 ps; setup +23.0 ps; IR 1.984%; 74.36 mW; own checks not run
+rt1,2026-12-24,a77e1cc,ECO route with routing check,4,,,,,0,,,make eco FLOW_VARIANT=rt1 ECO_STEP=route ECO_ROUTE_END_ITER=12 NUM_CORES=8 on the repaired database of eco-11b with the tree's non-default rules off for the route (commit 2ea43f8 route script); passes left 1804 / 62 / 31 / 6 / 6 markers and the fifth none; 53 min at 26.3 GB; signoff --only routing -D variant=rt1 PASS; not signed off as a whole (record 2026-12-24-eco-hold)
+eco-11c,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0.0,7.9,,0,51330,,make eco FLOW_VARIANT=mp1 (commit 2ea43f8) on full-11 with its sign-off parasitics: one repair pass a mode (flow 66 cells; func_cmb_off read 5.9 ps and added 64; scan_shift and func none); 1003 nets routed in 46 min at 8 threads and 26.8 GB with no marker left; signoff -D variant=mp1: SIGNOFF PASS (28 passed; lock N/A in the clone); hold +7.9 ps every mode fast (head_q[41] to dispatch SRAM 3 wd_in); setup +23.0 ps; IR 1.984%; 74.37 mW (record 2026-12-24-eco-hold)

@@ -32,39 +32,41 @@ tree stage writes the same database as the release run's. The RTL is frozen at `
 specification's RTL freeze section). Since `v1.0`, synthesis refuses a clock gate over flops whose reset has priority over their
 enable (design review R4-6); the netlist is unchanged by it. Run `full-10`, a clean rebuild of `1bb989b`, gave every
 figure of `full-9` again. The four-state run now powers the combine side up twice and has a third self-test. A fourth
-clock tree attempt (one level of sink clustering and an `ICGx8DC` region gate, both selectable and off by default)
-went through a whole sign-off run (`full-11`, record `runs/2026-12-24-clock-tree-depth.rst`): on extracted parasitics
-341.5 ps of insertion delay and 116.4 ps of skew at the slow corner, 249.4 ps and 96.1 ps at the fast one, 43% fewer
-hold buffers from the tree stage, and sign-off's clock skew 71.0 ps against 79.9 ps. Sign-off failed on hold alone, by
-up to 7.8 ps at four input ports, which the ECO stage repairs (record `runs/2026-12-24-eco-hold.rst`). Its run `eco-11`
-repaired them with 66 hold buffers on the extracted parasitics. Sign-off of that ECO variant then passed every check
-but routing: hold +4.7 ps at the worst (`func_cmb_off`, fast corner), setup +23.0 ps, and 6 V5 cut-spacing markers
-on one rerouted net. Its repeat `eco-11b`, with the clock nets' wires kept, gave the
-same verdict. `make signoff` now runs the ECO stage, and both settings are the default; its first whole run from a
-clean checkout has not finished yet. A fifth attempt, the clock pin on the west edge,
-made the tree worse (151.1 ps of skew at global route, record `runs/2026-12-24-clock-pin-west.rst`) and was not kept.
+clock tree attempt, one level of sink clustering and an `ICGx8DC` region gate (run `full-11`, record
+`runs/2026-12-24-clock-tree-depth.rst`), gave on extracted parasitics 341.5 ps of insertion delay and 116.4 ps of skew
+at the slow corner, 249.4 ps and 96.1 ps at the fast one, and 43% fewer hold buffers from the tree stage; its routed
+clock leaves left four input ports up to 7.8 ps short of hold. A fifth attempt, the clock pin on the west edge, made
+the tree worse (record `runs/2026-12-24-clock-pin-west.rst`) and was not kept.
 
-| target (specification) | limit | release run `full-9` | measured by |
-|---|---|---|---|
-| dispatch cut-through | at most 5 cycles | 3 cycles | bench `+test=workload` (sign-off) |
-| dispatch rate, top-4 burst | at most 1.05 cycles a flit | 1.031 | bench `+test=workload` (sign-off) |
-| combine rate, returning flit at 4 lanes | ratio at most 1.05 | 4.137 cycles (ratio 1.034) | bench `+test=workload` (sign-off) |
-| setup slack, every mode and corner | not negative | +32.2 ps (func, slow) | sign-off |
-| hold slack, every mode and corner | not negative | +0.4 ps (func and scan_shift, fast) | sign-off |
-| slew, capacitance, fanout | within the limits | met | sign-off |
-| core-clock insertion delay | at most 350 ps | 345.2 ps slow, 247.8 ps fast | `scripts/clock_tree_check.py`, extracted parasitics |
-| core-clock skew | within 80 ps | **125.6 ps slow, 99.3 ps fast**; open (sign-off's own clock skew 79.9 ps, port-register skew 27.6 ps) | as above |
-| clock gating | throughout | 148 gates over 65.7% of the flops, 1,073 leaf copies | synthesis and tree stage |
-| SLVT share of instances | at most 28% | 4.71% | `scripts/vt_share.py` |
-| static IR drop, worst rail | 2.4% at peak load | 1.995% (VDD, 13.97 mV), an estimate (typical-only SRAM views) | sign-off |
-| power on the workload's peak window | no limit | 74.22 mW, 13.17 mW of it in the clock network and 46.68 mW in the SRAMs, an estimate | sign-off |
-| unclamped nets leaving the region | none | none of 278; 5 of 5 mutants caught | `scripts/check_clamps.py` |
-| starting utilization | about 54% | **50.4%** at the floorplan (region 58.2%), 55.3% final; open | `scripts/utilization.py` |
-| scan chains | 16, each flushed | 16 chains, 11,637 of 11,637 flops | `scripts/scan_shift_sim.sh` |
-| four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | 9,528 of 9,528 flops and 832 of 832 SRAM output bits unknown at power-up; no unknown output; both results match the model across two power-ups; all three self-tests fail as they must (script of this revision on run full-10, whose sign-off figures equal full-9's) | `scripts/fourstate_sim.sh` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | `signoff run` |
-| line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off |
-| hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | `make handoff` |
+**Since commit `2ea43f8`, `make signoff` ends in the ECO stage**, and the fourth attempt's tree is the default. The
+stage repairs the routed database on sign-off's own extraction, one pass a timing mode, and routes only the nets it
+changed or crossed, with the tree's non-default rules off for the route (record `runs/2026-12-24-eco-hold.rst`). Its
+run `eco-11c` on `full-11` gives **SIGNOFF PASS** (28 checks; hold +7.9 ps in every mode, setup +23.0 ps), the own
+checks pass but the clock tree and utilization, and the hand-off views read back 320 of 320. The first whole
+`make signoff` from a clean checkout of `2ea43f8` (run `full-12`) had not finished when these figures were written; its
+flow repeated `full-11` through detailed routing to the wire (469,305 um, 714,007 vias).
+
+| target (specification) | limit | release run `full-9` | run `eco-11c` (ECO of `full-11`) | measured by |
+|---|---|---|---|---|
+| dispatch cut-through | at most 5 cycles | 3 cycles | 3 cycles | bench `+test=workload` (sign-off) |
+| dispatch rate, top-4 burst | at most 1.05 cycles a flit | 1.031 | 1.031 | bench `+test=workload` (sign-off) |
+| combine rate, returning flit at 4 lanes | ratio at most 1.05 | 4.137 cycles (ratio 1.034) | ratio 1.034 | bench `+test=workload` (sign-off) |
+| setup slack, every mode and corner | not negative | +32.2 ps (func, slow) | +23.0 ps (func, slow) | sign-off |
+| hold slack, every mode and corner | not negative | +0.4 ps (func and scan_shift, fast) | +7.9 ps (every mode, fast) | sign-off |
+| slew, capacitance, fanout | within the limits | met | met | sign-off |
+| core-clock insertion delay | at most 350 ps | 345.2 ps slow, 247.8 ps fast | 341.4 ps slow, 249.2 ps fast | `scripts/clock_tree_check.py`, extracted parasitics |
+| core-clock skew | within 80 ps | **125.6 ps slow, 99.3 ps fast**; open (sign-off's own clock skew 79.9 ps, port-register skew 27.6 ps) | **116.5 ps slow, 96.2 ps fast**; open (port-register skew 27.8 ps) | as above |
+| clock gating | throughout | 148 gates over 65.7% of the flops, 1,073 leaf copies | 148 gates; tree with one clustering level | synthesis and tree stage |
+| SLVT share of instances | at most 28% | 4.71% | 4.73% | `scripts/vt_share.py` |
+| static IR drop, worst rail | 2.4% at peak load | 1.995% (VDD, 13.97 mV), an estimate (typical-only SRAM views) | 1.984% (VDD), an estimate | sign-off |
+| power on the workload's peak window | no limit | 74.22 mW, 13.17 mW of it in the clock network and 46.68 mW in the SRAMs, an estimate | 74.37 mW, an estimate | sign-off |
+| unclamped nets leaving the region | none | none of 278; 5 of 5 mutants caught | none; 5 of 5 mutants caught | `scripts/check_clamps.py` |
+| starting utilization | about 54% | **50.4%** at the floorplan (region 58.2%), 55.3% final; open | **50.4%** (same floorplan); open | `scripts/utilization.py` |
+| scan chains | 16, each flushed | 16 chains, 11,637 of 11,637 flops | 16 chains, 11,637 of 11,637 flops | `scripts/scan_shift_sim.sh` |
+| four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | 9,528 of 9,528 flops and 832 of 832 SRAM output bits unknown at power-up; no unknown output; both results match the model across two power-ups; all three self-tests fail as they must (script of this revision on run full-10, whose sign-off figures equal full-9's) | pass | `scripts/fourstate_sim.sh` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | SIGNOFF PASS, 28 checks (lock not applicable in its clone) | `signoff run` |
+| line and branch coverage | at least 90% | 99.8% and 99.4% | pass (sign-off) | sign-off |
+| hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | 320 of 320 items | `make handoff` |
 
 ## Using it
 
