@@ -55,7 +55,7 @@ flow repeated `full-11` through detailed routing to the wire (469,305 um, 714,00
 | hold slack, every mode and corner | not negative | +0.4 ps (func and scan_shift, fast) | +7.9 ps (every mode, fast) | sign-off |
 | slew, capacitance, fanout | within the limits | met | met | sign-off |
 | core-clock insertion delay | at most 350 ps | 345.2 ps slow, 247.8 ps fast | 341.4 ps slow, 249.2 ps fast | `scripts/clock_tree_check.py`, extracted parasitics |
-| core-clock skew | within 80 ps | **125.6 ps slow, 99.3 ps fast**; open (sign-off's own clock skew 79.9 ps, port-register skew 27.6 ps) | **116.5 ps slow, 96.2 ps fast**; open (port-register skew 27.8 ps) | as above |
+| core-clock skew | within 80 ps | **125.6 ps slow, 99.3 ps fast**; open (sign-off's own clock skew 79.9 ps, port-register skew 27.6 ps) | **116.5 ps slow, 96.2 ps fast** late against early with the 5% derate; open (without the derate 78.5 ps and 71.9 ps; port-register skew 27.8 ps) | as above |
 | clock gating | throughout | 148 gates over 65.7% of the flops, 1,073 leaf copies | 148 gates; tree with one clustering level | synthesis and tree stage |
 | SLVT share of instances | at most 28% | 4.71% | 4.73% | `scripts/vt_share.py` |
 | static IR drop, worst rail | 2.4% at peak load | 1.995% (VDD, 13.97 mV), an estimate (typical-only SRAM views) | 1.984% (VDD), an estimate | sign-off |
