@@ -225,6 +225,17 @@ every view from the ECO's database and read each back in 16 minutes:
    ok    func_cmb_off_fast: worst hold slack 7.88 ps against sign-off's 7.88 ps (difference +0.00, tolerance 1.0)
    handoff check: 320 passed, 0 failed
 
+Whole make signoff from a clean checkout (full-12)
+---------------------------------------------------
+
+Run ``full-12`` is ``make signoff NUM_CORES=8`` in a fresh clone of commit ``2ea43f8``, started at 12:02 beside the
+route of ``eco-11c``, its sign-off and a CI run. The flow reached the GDS of ``base`` in 2 h 36 min and repeated
+``full-11`` to the wire (the same synthesized netlist, 469,305 um of wire and 714,007 vias after detailed routing).
+Sign-off's extraction (``--only parasitics``) took 5 minutes. The ECO passes took 10, 8, 7 and 8 minutes and repeated
+those of ``eco-11c`` (66 cells on the flow's constraints, 64 in ``func_cmb_off``, none in the other two). The route
+routed the same 1,003 nets with no marker left in 54 minutes at a peak of 27.1 GB, and the stage's final report and
+GDS followed at 16:13.
+
 What is open
 ------------
 
