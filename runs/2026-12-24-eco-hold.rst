@@ -236,11 +236,34 @@ those of ``eco-11c`` (66 cells on the flow's constraints, 64 in ``func_cmb_off``
 routed the same 1,003 nets with no marker left in 54 minutes at a peak of 27.1 GB, and the stage's final report and
 GDS followed at 16:13.
 
+The whole sign-off of the ECO's database, in the make's own ``build/signoff/kwango_moe``, gave the figures of
+``eco-11c`` to the last digit::
+
+    figures: ... wire_length_um=4.6952e+05 power_mw=74.366 period_ns=1.176 setup_slack_ns=0.022981 hold_slack_ns=0.007877 ...
+    SIGNOFF PASS kwango_moe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable there because the clone has no copy of the locked limits beside it. The own checks on the
+same database:
+
+.. code-block:: text
+
+   clock_tree     FAIL  slow 341.4 ps insertion, 116.5 ps skew; fast 249.2 ps, 96.2 ps (limits 350 and 80)
+   clock_supply   PASS
+   clamps         PASS
+   scan_shift     PASS
+   fourstate      PASS  1521 s
+   vt_share       PASS
+   utilization    FAIL  50.4% at the floorplan against 54 +- 3%; 55.2% final
+
+The two misses are the pending rows, so ``make signoff`` exits with an error after the sign-off passes. The run took
+5 h 15 min in all with other work beside it.
+
+
 What is open
 ------------
 
-* ``make signoff`` now chains the flow, sign-off's extraction, the ECO and the whole sign-off of the ECO's database
-  with the own checks (commit ``2ea43f8``). Its first run from a clean checkout is ``full-12``; its figures go to the
-  runs table when it ends.
+* Clock skew: 116.5 ps slow and 96.2 ps fast as the check measures it (latest late arrival against earliest early
+  one, with the 5% derate), 78.5 ps and 71.9 ps as a same-corner spread without it (pending row).
 * The hold margin of 10 ps in each pass came out as 7.9 ps at sign-off, at an SRAM data pin where the passes read at
   least 10 ps. The path's wires were not compared between the passes' view and sign-off's extraction.
+* The integration notes' tables still give the release tree of ``full-7``.

@@ -40,13 +40,13 @@ the tree worse (record `runs/2026-12-24-clock-pin-west.rst`) and was not kept.
 
 **Since commit `2ea43f8`, `make signoff` ends in the ECO stage**, and the fourth attempt's tree is the default. The
 stage repairs the routed database on sign-off's own extraction, one pass a timing mode, and routes only the nets it
-changed or crossed, with the tree's non-default rules off for the route (record `runs/2026-12-24-eco-hold.rst`). Its
-run `eco-11c` on `full-11` gives **SIGNOFF PASS** (28 checks; hold +7.9 ps in every mode, setup +23.0 ps), the own
-checks pass but the clock tree and utilization, and the hand-off views read back 320 of 320. The first whole
-`make signoff` from a clean checkout of `2ea43f8` (run `full-12`) had not finished when these figures were written; its
-flow repeated `full-11` through detailed routing to the wire (469,305 um, 714,007 vias).
+changed or crossed, with the tree's non-default rules off for the route (record `runs/2026-12-24-eco-hold.rst`). Run
+`full-12`, one `make signoff NUM_CORES=8` from a fresh clone of `2ea43f8`, gives **SIGNOFF PASS** (28 checks; hold
++7.9 ps in every mode, setup +23.0 ps, no routing marker). Its own checks pass but the clock tree and utilization, the
+two pending rows, so the make ends with an error after the sign-off. It repeated `full-11` and that run's ECO
+`eco-11c` to the last figure; the hand-off views of `eco-11c` read back 320 of 320. The column below is `full-12`.
 
-| target (specification) | limit | release run `full-9` | run `eco-11c` (ECO of `full-11`) | measured by |
+| target (specification) | limit | release run `full-9` | run `full-12` (`make signoff`, `2ea43f8`) | measured by |
 |---|---|---|---|---|
 | dispatch cut-through | at most 5 cycles | 3 cycles | 3 cycles | bench `+test=workload` (sign-off) |
 | dispatch rate, top-4 burst | at most 1.05 cycles a flit | 1.031 | 1.031 | bench `+test=workload` (sign-off) |
@@ -64,9 +64,9 @@ flow repeated `full-11` through detailed routing to the wire (469,305 um, 714,00
 | starting utilization | about 54% | **50.4%** at the floorplan (region 58.2%), 55.3% final; open | **50.4%** (same floorplan); open | `scripts/utilization.py` |
 | scan chains | 16, each flushed | 16 chains, 11,637 of 11,637 flops | 16 chains, 11,637 of 11,637 flops | `scripts/scan_shift_sim.sh` |
 | four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | 9,528 of 9,528 flops and 832 of 832 SRAM output bits unknown at power-up; no unknown output; both results match the model across two power-ups; all three self-tests fail as they must (script of this revision on run full-10, whose sign-off figures equal full-9's) | pass | `scripts/fourstate_sim.sh` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | SIGNOFF PASS, 28 checks (lock not applicable in its clone) | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | SIGNOFF PASS, 28 checks (lock not applicable in its clone; not run with `--release`) | `signoff run` |
 | line and branch coverage | at least 90% | 99.8% and 99.4% | pass (sign-off) | sign-off |
-| hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | 320 of 320 items | `make handoff` |
+| hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | 320 of 320 items (run on `eco-11c`, whose figures `full-12` repeats) | `make handoff` |
 
 ## Using it
 
