@@ -7,17 +7,13 @@ crossbar links on the east edge, and APB, power, test, clocks and resets on the 
 the views listed under Views, which ``make handoff`` builds from the routed database and reads back before you get
 them.
 
-Every figure below comes from run ``full-7``, the clock-gated layout whose whole sign-off gives SIGNOFF PASS. The
-release run ``full-9`` rebuilt the same database from a fresh clone, and its views were built and read back again
-(release record). The block is still not signed off, because two of the project's own checks miss: clock skew and
-starting utilization. Figures that rest on the SRAMs' typical-only views are marked as estimates.
-
-The flow has since changed its clock tree (one level of sink clustering and an ``ICGx8DC`` region gate) and ends in an
-ECO stage that repairs hold on sign-off's extraction in every mode. Its first database, run ``eco-11c`` (the ECO of run
-``full-11``), gives SIGNOFF PASS, and ``make handoff`` built its views and read them back (320 of 320 items, every
-worst slack equal to sign-off's). Its hold margin inside the block is 7.9 ps at the fast corner in every mode, against
-0.4 ps on the release run. The tables below keep the release tree's figures of run ``full-7`` until the next release
-moves them to the new tree; clock arrival and port timing differ on the new database.
+Every figure below comes from run ``full-12``, release 1.1. It is the ECO database that
+``make signoff`` writes at commit ``2ea43f8``. The flow builds the clock tree with one level of sink clustering and an
+``ICGx8DC`` region gate. Its last stage repairs hold on sign-off's extracted parasitics, one pass for each timing mode,
+and routes again only the nets that the repair changed or crossed. The whole sign-off of that database with
+``--release`` gives SIGNOFF PASS with 29 checks, and ``make handoff`` built the views from its output and read them
+back. The block is still not signed off against its specification, because two of the project's own checks miss:
+clock skew and starting utilization. Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
 Placing the block
 -----------------
@@ -40,7 +36,7 @@ Placing the block
 
 Place every copy so that its origin lies on the top's 50 um bump grid, because the bump sites are part of the block.
 
-.. list-table:: Pin spans, run ``full-7`` (pin centres, um from the origin)
+.. list-table:: Pin spans, run ``full-12`` (pin centres, um from the origin)
    :header-rows: 1
 
    * - pins
@@ -85,35 +81,42 @@ from the mean clock arrival at the block's registers, not from the ``clk`` pin. 
 registers on these interfaces see their edge at the same time as that mean arrival. The timing models carry the
 insertion delay inside their arcs, so a top timed with them sees it without further setting.
 
-.. list-table:: Clock arrival inside the block, run ``full-7`` (ps after the edge at the pin)
+.. list-table:: Clock arrival inside the block, run ``full-12`` (ps after the edge at the pin)
    :header-rows: 1
 
    * - figure
      - slow corner
      - fast corner
    * - ``clk``: mean arrival at the registers, with the combine side on (the port budgets' reference)
-     - 270.7
-     - 189.4
+     - 272.3
+     - 194.5
    * - ``clk``: mean arrival at the registers that run with the combine side off
-     - 270.8
-     - 190.6
+     - 268.2
+     - 188.8
    * - ``clk``: latest sink, SRAM clock pins included (``scripts/clock_tree_check.py``)
-     - 345.2
-     - 247.8
-   * - ``clk``: skew over registers and SRAM clock pins
-     - 125.6
-     - 99.3
+     - 341.4
+     - 249.2
+   * - ``clk``: skew over registers and SRAM clock pins, latest late arrival against earliest early arrival with
+       a 5% derate
+     - 116.5
+     - 96.2
+   * - ``clk``: spread of the late arrivals over the same pins, without derate
+     - 78.5
+     - 71.9
    * - ``pclk``: mean arrival at the registers
-     - 84.1
+     - 83.9
      - 52.9
 
-The specification asks for at most 350 ps of insertion delay and 80 ps of skew. Run ``full-7`` meets the insertion
-delay and misses the skew. When the combine side is off, the mean arrival moves by 0.1 ps at the slow corner and
-1.2 ps at the fast corner.
+The specification asks for at most 350 ps of insertion delay and 80 ps of skew. Run ``full-12`` meets the insertion
+delay. Its skew misses 80 ps when the derate is counted and is within it when it is not, and the specification does
+not say which reading applies. The project's own check keeps the stricter one, so the skew stays open. When the
+combine side is off, the mean arrival is 4.1 ps earlier at the slow corner and 5.7 ps earlier at the fast corner.
 
-Hold inside the block has 0.4 ps of margin at the fast corner (modes ``func`` and ``scan_shift``, release run). Timed flat inside a
-top, with the neighbours' parasitics and the top's clock, a block's internal hold can read a few picoseconds worse
-than alone, so time hold flat at the top, or ask for a run with a larger hold margin before you rely on the models.
+Hold inside the block has 7.9 ps of margin at the fast corner in every mode (run ``full-12``), against 0.4 ps in
+release 1.0. The worst hold path ends at a data pin of a dispatch SRAM, so that figure is an estimate. Between
+registers the worst is 11.6 ps. Timed flat inside a top, with the neighbours' parasitics and the top's clock, a
+block's internal hold can read a few picoseconds worse than alone. The margin is meant to absorb that, but the block
+has not been timed flat inside a top, so time hold flat at the top before you rely on the models for it.
 
 Port budgets
 ------------
@@ -161,7 +164,7 @@ Seen at the ``clk`` pin, the timing models give the following worst arcs for a t
 clock at the pin. Inputs must be held for a long time after the edge because the block's registers are clocked one
 insertion delay after it.
 
-.. list-table:: Worst model arcs of mode ``func``, run ``full-7`` (ps; clock-to-output at 5 fF)
+.. list-table:: Worst model arcs of mode ``func``, run ``full-12`` (ps; clock-to-output at 5 fF)
    :header-rows: 1
 
    * - interface
@@ -172,49 +175,50 @@ insertion delay after it.
      - hold, fast
      - clock-to-output, fast
    * - ``src_in_*``
-     - 193.0
-     - 221.8
-     - 418.9
-     - 65.3
-     - 156.7
-     - 265.2
+     - 168.1
+     - 222.3
+     - 412.7
+     - 66.5
+     - 157.7
+     - 259.6
    * - ``src_out_*``
-     - 227.9
-     - 146.5
-     - 496.7
-     - 80.4
-     - 133.2
-     - 310.6
+     - 237.1
+     - 144.8
+     - 489.8
+     - 89.6
+     - 131.9
+     - 307.9
    * - ``xbar_tx_*``
-     - -114.5
-     - 159.3
-     - 507.0
-     - -113.9
-     - 140.6
-     - 335.7
+     - -84.9
+     - 136.5
+     - 504.7
+     - -102.7
+     - 131.2
+     - 327.3
    * - ``xbar_rx_*``
-     - 57.9
-     - 160.3
-     - 400.2
-     - 2.8
-     - 131.5
-     - 263.6
+     - 61.8
+     - 158.1
+     - 398.2
+     - 5.9
+     - 131.8
+     - 262.1
    * - ``irq``, ``pmu_cmb_req``
      -
      -
-     - 407.8
+     - 406.3
      -
      -
-     - 265.9
+     - 265.1
    * - ``apb_*`` (``pclk``)
-     - 192.5
-     - -1.1
-     - 198.9
-     - 94.7
-     - 11.0
-     - 112.5
+     - 190.4
+     - -0.7
+     - 198.4
+     - 94.0
+     - 11.1
+     - 112.3
 
-The models of mode ``func_cmb_off`` give the same figures, except a fast-corner setup of 58.9 ps at ``src_in_*``.
+The models of mode ``func_cmb_off`` give the same figures, except a setup of 165.1 ps at the slow corner and 60.4 ps
+at the fast corner at ``src_in_*``.
 These arcs include the SRAM paths behind the ports, so they are estimates.
 
 Supplies, bumps and IR drop
@@ -226,7 +230,7 @@ Supplies, bumps and IR drop
    * - supply
      - feeds
      - bumps
-     - peak load, run ``full-7``
+     - peak load, run ``full-12``, estimates
    * - VDD
      - the always-on band along the south edge and the two columns
      - 3 (A2, D1, D3)
@@ -234,11 +238,11 @@ Supplies, bumps and IR drop
    * - VDD_CMB
      - the combine region, switched by the board regulator
      - 5 (B2, C1, C3, D2, E2), all over the region
-     - 80.3 mA
+     - 80.5 mA
    * - VSS
      - both, joined in metal inside the block
      - 7 (A1, A3, B1, B3, C2, E1, E3)
-     - 106.0 mA
+     - 106.2 mA
 
 The bump map (``bump_map.csv``) gives each site's name, centre, net and pad width (16 um) on the 50 um grid. Rows A
 to E run from south to north and columns 1 to 3 from west to east. Connect each bump to its own net only. VDD_CMB
@@ -247,10 +251,10 @@ must not be tied to VDD anywhere in the top or the package.
 The specification's limit is a static drop of 3% of the supply at 1.25 times peak load on each rail, which is 2.4% at
 peak load. The block is signed against the whole of it, so it leaves nothing for the package and the top, whose drops
 add to its own. If the top needs a share, agree it and give the block the rest as its limit before the block is
-signed off. With the figures below, the block's worst rail (VDD) reaches 2.50% at 1.25 times peak load, which would
-leave 0.50 points.
+signed off. With the figures below, the block's worst rail (VDD) reaches 2.48% at 1.25 times peak load, which would
+leave 0.52 points.
 
-.. list-table:: Static drop at peak load (74.22 mW at the typical corner, 0.70 V), run ``full-7``, estimates
+.. list-table:: Static drop at peak load (74.37 mW at the typical corner, 0.70 V), run ``full-12``, estimates
    :header-rows: 1
 
    * - rail
@@ -259,26 +263,26 @@ leave 0.50 points.
      - at
      - map
    * - VDD
-     - 13.97 mV
-     - 2.00%
+     - 13.89 mV
+     - 1.98%
      - (94.6, 58.6) um
      - sign-off
    * - VDD_CMB
-     - 13.26 mV
-     - 1.89%
+     - 12.60 mV
+     - 1.80%
      - (133.5, 203.8) um
      - sign-off
    * - VSS
-     - 10.92 mV
-     - 1.56%
-     - (94.8, 192.8) um
+     - 11.62 mV
+     - 1.66%
+     - (94.6, 197.1) um
      - sign-off
 
 ``make handoff`` also solves all three rails itself with OpenROAD's ``analyze_power_grid``, fed from the bump pads of
 the bump map, with each instance's power from sign-off's peak window and the SRAMs at the specification's power. It
-takes sign-off's map for a rail where sign-off wrote one, which on run ``full-7`` is every rail. The own analysis read
-13.63, 12.95 and 10.55 mV, 0.3 to 0.4 mV below sign-off, because it feeds each pad over all its M9 nodes rather than
-at a few points. Every supply pin of run ``full-7`` is reached by the grid.
+takes sign-off's map for a rail where sign-off wrote one, which on run ``full-12`` is every rail. The own analysis read
+13.56, 12.29 and 11.24 mV, 0.3 to 0.4 mV below sign-off, because it feeds each pad over all its M9 nodes rather than
+at a few points. Every supply pin of run ``full-12`` is reached by the grid.
 
 Power-up and power-down
 -----------------------
@@ -387,7 +391,7 @@ Every mode holds ``scan_en`` constant, so sign-off does not time its change. ``m
 and each corner's SPEF, with ``scan_en`` driven by a ``BUFx2_ASAP7_75t_R``, both clocks at 10 ns and propagated, and
 no uncertainty or derate. The enable tree has one branch for each supply region.
 
-.. list-table:: Arrival of a ``scan_en`` change at the test enables, run ``full-7`` (ps after the change at the pin)
+.. list-table:: Arrival of a ``scan_en`` change at the test enables, run ``full-12`` (ps after the change at the pin)
    :header-rows: 1
 
    * - enables
@@ -396,25 +400,26 @@ no uncertainty or derate. The enable tree has one branch for each supply region.
      - fast corner
    * - always-on scan flops
      - 2,109
-     - 162.8 to 325.0
-     - 94.2 to 213.5
+     - 171.5 to 374.7
+     - 99.3 to 246.6
    * - always-on clock gates
      - 116
-     - 173.1 to 309.9
-     - 101.4 to 200.0
+     - 180.2 to 373.7
+     - 109.2 to 245.6
    * - region scan flops
      - 9,528
-     - 266.0 to 452.3
-     - 154.4 to 300.1
+     - 268.5 to 413.2
+     - 156.5 to 262.1
    * - region clock gates
-     - 958
-     - 176.8 to 445.7
-     - 104.9 to 293.8
+     - 957
+     - 192.8 to 407.2
+     - 115.6 to 257.0
 
-Change ``scan_en`` at least 115.4 ps after a ``clk`` edge at the pin (the worst hold slack at the test enables, slow
-corner, always-on flops; 101.2 ps at the fast corner), and no later than 9,730.9 ps after it (the worst setup slack,
-slow corner). Add the tester's own uncertainty to both. Within that window the change reaches every test enable
-before the next edge, so no idle cycle is needed after a change of ``scan_en`` at the 100 MHz shift rate.
+Change ``scan_en`` at least 103.8 ps after a ``clk`` edge at the pin, and no later than 9,731.4 ps after it. The first
+figure is the worst hold slack at the test enables (slow corner, always-on scan flops, 92.6 ps at the fast corner), and
+the second the worst setup slack (slow corner, always-on clock gates). Add the tester's own uncertainty to both. Within
+that window the change reaches every test enable before the next edge, so no idle cycle is needed after a change of
+``scan_en`` at the 100 MHz shift rate.
 
 In scan shift, time the kit's ICG cells without the enable condition on their clock arc
 (``when : "(ENA) + (!ENA * SE)"``). With it, OpenSTA passes no edge through a gate whose ``SE`` is held at 1 and
@@ -430,12 +435,14 @@ run that judged it, into a folder of the build tree that is never committed:
 
 .. code-block:: sh
 
-   make handoff -j2 FLOW_VARIANT=full7 HANDOFF_OUT=build/handoff_full7 SIGNOFF_OUT=build/signoff/full7b
+   make handoff -j2 FLOW_VARIANT=full12 HANDOFF_RUN=full-12 SIGNOFF_OUT=build/signoff/release_full12 \
+     HANDOFF_OUT=build/handoff_full12 NUM_CORES=2
 
-``FLOW_VARIANT`` defaults to ``base``, ``HANDOFF_OUT`` to ``build/handoff`` and ``SIGNOFF_OUT`` to
-``build/signoff/kwango_moe``. The make stops at once when the sign-off output did not judge this very database (by
-the hashes of ``6_final.odb`` and ``6_final.gds`` in its ``report.json``). Every OpenROAD and OpenSTA session runs one
-thread, and ``make -j2`` runs two at a time. The whole target took about 12 minutes at ``-j2`` on run ``full-7``.
+``FLOW_VARIANT`` defaults to ``base``, ``HANDOFF_RUN`` (the run named in the reports) to the variant, ``HANDOFF_OUT`` to
+``build/handoff`` and ``SIGNOFF_OUT`` to ``build/signoff/kwango_moe``. The make stops at once when the sign-off output
+did not judge this very database (by the hashes of ``6_final.odb`` and ``6_final.gds`` in its ``report.json``). Every
+OpenROAD and OpenSTA session runs one thread, and ``make -j2`` runs two at a time. The whole target took about 19
+minutes at ``-j2`` on run ``full-12``.
 
 .. list-table::
    :header-rows: 1
@@ -490,23 +497,23 @@ different registers, because the tree's delays do not scale alike on every branc
 each port delay, and the timer takes that register's arrival at every corner it loads, so no single file gives
 sign-off's slack at both corners. There is therefore one SDC for each mode and corner, and the files of one mode
 differ only in the reference registers. Time each corner with its own file. In a tool that pairs one constraint
-mode with several corners, define one mode for each file. On run ``full-7`` the registers were:
+mode with several corners, define one mode for each file. On run ``full-12`` the registers are:
 
-.. list-table:: Reference registers of the port budgets, run ``full-7``
+.. list-table:: Reference registers of the port budgets, run ``full-12``
    :header-rows: 1
 
    * - mode
      - slow corner
      - fast corner
    * - ``func``, ``scan_shift`` (``clk``)
-     - ``u_replicator.g_tx_data[0].data_q[59]$_SDFFE_PP0P_``
-     - ``u_cmb/g_bank[3].u_acc_bank.write_pipe_valid[0]$_SDFF_PP0_``
+     - ``u_cmb/u_ret_rx.entry_data[2][161]$_DFFE_PP_``
+     - ``u_cmb/u_ret_rx.entry_data[2][114]$_DFFE_PP_``
    * - ``func_cmb_off`` (``clk``)
-     - ``u_parser.g_slice[1].skid_q[2]$_DFFE_PP_``
-     - ``u_replicator.g_tx_data[3].data_q[2]$_SDFFE_PP0P_``
+     - ``u_replicator.g_tx_data[0].data_q[43]$_SDFFE_PP0P_``
+     - ``u_result_out.g_slice[2].head_q[60]$_SDFFE_PP0P_``
    * - every mode (``pclk``)
-     - ``u_apb.apb_prdata[4]$_SDFFE_PP0P_``
-     - ``u_apb.apb_prdata[0]$_SDFFE_PP0P_``
+     - ``u_apb.apb_prdata[16]$_SDFFE_PP0P_``
+     - ``u_apb.apb_prdata[15]$_SDFFE_PP0P_``
 
 On run ``full-4``, one file per mode, with the register chosen with both corners loaded, moved the worst slack by up
 to 3.76 ps (``func``, fast corner, setup).
@@ -556,7 +563,7 @@ missing or unreadable view, and on every item below that is not met:
 * OpenSTA times ``scan_en`` to the test enable of every scan flop and clock gate in the netlist, at both corners.
 * The IR table has every bump site, and no supply pin is left out of the maps.
 
-.. list-table:: Read-back of run ``full-7`` against its sign-off output (ps)
+.. list-table:: Read-back of run ``full-12`` against its sign-off output (ps)
    :header-rows: 1
 
    * - mode, corner
@@ -565,45 +572,45 @@ missing or unreadable view, and on every item below that is not met:
      - hold, OpenSTA
      - hold, sign-off
    * - ``func``, slow
-     - 32.16
-     - 32.16
-     - 16.49
-     - 16.49
+     - 22.98
+     - 22.98
+     - 23.72
+     - 23.72
    * - ``func``, fast
-     - 305.07
-     - 305.07
-     - 0.44
-     - 0.44
+     - 288.97
+     - 288.97
+     - 7.88
+     - 7.88
    * - ``func_cmb_off``, slow
-     - 56.38
-     - 56.38
-     - 19.05
-     - 19.05
+     - 48.12
+     - 48.12
+     - 26.86
+     - 26.86
    * - ``func_cmb_off``, fast
-     - 304.89
-     - 304.89
-     - 0.98
-     - 0.98
+     - 297.44
+     - 297.44
+     - 7.88
+     - 7.88
    * - ``scan_shift``, slow
-     - 675.73
-     - 675.74
-     - 16.49
-     - 16.49
+     - 676.92
+     - 676.92
+     - 23.72
+     - 23.72
    * - ``scan_shift``, fast
-     - 908.52
-     - 908.52
-     - 0.44
-     - 0.44
+     - 909.08
+     - 909.09
+     - 7.88
+     - 7.88
 
-On run ``full-7`` the model agreed with the flat block within 0.01 ps at every probed input. At outputs it read up
-to 6.40 ps optimistic for setup (``src_in_ready``, fast corner) and up to 22.74 ps for hold (``xbar_tx_tag[4]``, slow
-corner), 2.26 ps inside the tolerance. Keep that margin at the block's outputs, or time the top flat with the
-netlist and the SPEF. The fast models' latest ``clk`` clock-to-output is 399.6 ps in ``func`` against 633.5 ps slow,
-and no output's fast figure is above 0.702 of its slow one. In ``func_cmb_off``, 31 clock gates are held shut: the
-region gate, and the four gates of the 256 ``u_result_out`` registers with their leaf copies, whose enables are
-constant while the result bus is clamped.
+On run ``full-12`` the model agreed with the flat block within 0.01 ps at every probed input. At outputs it read up to
+6.76 ps optimistic for setup (``src_in_ready``, fast corner) and up to 22.85 ps for hold (``pmu_cmb_req`` and
+``xbar_tx_tag[4]``, slow corner), 2.15 ps inside the tolerance. Keep that margin at the block's outputs, or time the top
+flat with the netlist and the SPEF. The fast models' latest ``clk`` clock-to-output is 409.4 ps in ``func`` against
+638.5 ps slow, and no output's fast figure is above 0.714 of its slow one. In ``func_cmb_off``, 31 clock gates are held
+shut: the region gate, and the four gates of the 256 ``u_result_out`` registers with their leaf copies, whose enables
+are constant while the result bus is clamped.
 
-The read-back of run ``full-7`` passes all 320 items.
+The read-back of run ``full-12`` passes all 320 items.
 
 Estimates
 ---------

@@ -65,3 +65,4 @@ eco-11b,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0
 rt1,2026-12-24,a77e1cc,ECO route with routing check,4,,,,,0,,,make eco FLOW_VARIANT=rt1 ECO_STEP=route ECO_ROUTE_END_ITER=12 NUM_CORES=8 on the repaired database of eco-11b with the tree's non-default rules off for the route (commit 2ea43f8 route script); passes left 1804 / 62 / 31 / 6 / 6 markers and the fifth none; 53 min at 26.3 GB; signoff --only routing -D variant=rt1 PASS; not signed off as a whole (record 2026-12-24-eco-hold)
 eco-11c,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0.0,7.9,,0,51330,,make eco FLOW_VARIANT=mp1 (commit 2ea43f8) on full-11 with its sign-off parasitics: one repair pass a mode (flow 66 cells; func_cmb_off read 5.9 ps and added 64; scan_shift and func none); 1003 nets routed in 46 min at 8 threads and 26.8 GB with no marker left; signoff -D variant=mp1: SIGNOFF PASS (28 passed; lock N/A in the clone); hold +7.9 ps every mode fast (head_q[41] to dispatch SRAM 3 wd_in); setup +23.0 ps; IR 1.984%; 74.37 mW (record 2026-12-24-eco-hold)
 full-12,2026-12-24,a77e1cc,make signoff with ECO: whole sign-off and own checks,4,23.0,0.0,7.9,0,0,51330,9736.2,make signoff NUM_CORES=8 in a fresh clone of 2ea43f8 (flow base; sign-off extraction; ECO eco with one repair pass a mode; whole sign-off of eco; own checks); base repeated full-11 to the wire; ECO repeated eco-11c (130 cells; 1003 nets routed clean in 54 min at 27.1 GB); SIGNOFF PASS (28 passed; lock N/A in the clone); hold +7.9 ps; setup +23.0 ps; 74.37 mW; own checks pass but clock_tree (116.5 / 96.2 ps skew with derate; 78.5 / 71.9 ps without) and utilization (50.4%); 5 h 15 min with other work beside it (record 2026-12-24-eco-hold)
+release-1.1,2026-12-24,a77e1cc,whole sign-off run with --release and hand-off,4,23.0,0.0,7.9,0,0,51330,9736.2,signoff run --release -D variant=full12 -j 6 from the project tree on the ECO database of full-12 (commit 2ea43f8): SIGNOFF PASS 29 passed (lock included) in 46 min; make handoff on it 320 of 320 items; sram_power retried a sixth time with macro_mw.fakeregfile_64x64 = -1.70 and refused (record 2026-12-24-release-1.1)

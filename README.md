@@ -8,45 +8,37 @@ at 850 MHz, 150 x 250 um, with 10 SRAMs, 4 combine lanes, 148 inferred clock gat
 
 <img src="doc/layout.png" alt="routed layout" width="180">
 
-The picture shows the routed block of the release run from its GDS, signal layers M2 to M7 only: the combine region
+The picture shows the routed block of release 1.1 from its GDS, signal layers M2 to M7 only: the combine region
 with its four accumulator SRAMs along the north edge, the always-on band with the dispatch SRAMs in the south, and
 the columns. The SRAMs are the empty rectangles, crossed by the grid's M5 and M7 straps.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run `full-9`: one `make signoff NUM_CORES=8` from a fresh clone of commit `0c079d6`, 111 minutes
-(record `runs/2026-12-23-release.rst`). The sign-off command gives SIGNOFF PASS on it, 29 checks with `--release`.
+Release 1.1 is run `full-12`: one `make signoff NUM_CORES=8` from a fresh clone of commit `2ea43f8`, which runs the
+flow to GDS, sign-off's extraction, the ECO stage that repairs hold on that extraction in every timing mode, the whole
+sign-off run of the ECO's database and the project's own checks (records `runs/2026-12-24-eco-hold.rst` and
+`runs/2026-12-24-release-1.1.rst`). The sign-off command gives **SIGNOFF PASS** on that database, 29 checks with
+`--release` from the project's tree. Its hand-off views read back 320 of 320 items, and the integration notes give its
+figures. No flow file changed between `2ea43f8` and the tag `v1.1`, which adds the records and documents.
 **The block is not signed off against its specification**, because two of its targets that the project's own checks
 measure are missed:
 
-* core-clock skew, 125.6 ps at the slow corner and 99.3 ps at the fast one against 80 ps. The latest leaves, about
-  160 um of trunk above the region gate, set both the insertion delay and the skew. Three attempts are recorded
-  (`runs/2026-12-23-clock-skew.rst`); the best spread came with the leaf balance, which the flow keeps switched off
-  because it takes the insertion delay past 350 ps.
-* starting utilization, 50.4% against 54 +- 3%. The gated netlist is 8% smaller than the one the 150 x 250 um outline
-  was sized for, and the next outline on the 50 um bump grid (150 x 200 um) would put the region near 79%.
+* core-clock skew, 116.5 ps at the slow corner and 96.2 ps at the fast one against 80 ps, taken late against early
+  with the 5% derate. The specification does not say whether its skew counts on-chip variation; without the derate
+  the spread of the clock arrivals is 78.5 ps and 71.9 ps. The latest leaves, about 150 um of trunk above the region
+  gate, set both the insertion delay and the skew. Five attempts are recorded (`runs/2026-12-23-clock-skew.rst`,
+  `runs/2026-12-24-clock-tree-depth.rst`, `runs/2026-12-24-clock-pin-west.rst`).
+* starting utilization, 50.4% against 54 +- 3%. No die of whole 50 um bump sites gives the gated netlist a core
+  between 51% and 57% (150 x 250 um gives 50.4%, 150 x 200 um 62%), because the always-on band that the dispatch
+  SRAMs need is mostly empty.
 
 The SRAM power stands open as a tool row (sign-off adds only a positive power to a macro). All three rows are in
-`signoff/pending`. The tag `v1.0` adds the run records, the documents and the leaf balance (off) to `0c079d6`; its
-tree stage writes the same database as the release run's. The RTL is frozen at `33b3421`, with one change since (the
-specification's RTL freeze section). Since `v1.0`, synthesis refuses a clock gate over flops whose reset has priority over their
-enable (design review R4-6); the netlist is unchanged by it. Run `full-10`, a clean rebuild of `1bb989b`, gave every
-figure of `full-9` again. The four-state run now powers the combine side up twice and has a third self-test. A fourth
-clock tree attempt, one level of sink clustering and an `ICGx8DC` region gate (run `full-11`, record
-`runs/2026-12-24-clock-tree-depth.rst`), gave on extracted parasitics 341.5 ps of insertion delay and 116.4 ps of skew
-at the slow corner, 249.4 ps and 96.1 ps at the fast one, and 43% fewer hold buffers from the tree stage; its routed
-clock leaves left four input ports up to 7.8 ps short of hold. A fifth attempt, the clock pin on the west edge, made
-the tree worse (record `runs/2026-12-24-clock-pin-west.rst`) and was not kept.
+`signoff/pending`. The RTL is frozen at `33b3421`, with one change since (the specification's RTL freeze section).
 
-**Since commit `2ea43f8`, `make signoff` ends in the ECO stage**, and the fourth attempt's tree is the default. The
-stage repairs the routed database on sign-off's own extraction, one pass a timing mode, and routes only the nets it
-changed or crossed, with the tree's non-default rules off for the route (record `runs/2026-12-24-eco-hold.rst`). Run
-`full-12`, one `make signoff NUM_CORES=8` from a fresh clone of `2ea43f8`, gives **SIGNOFF PASS** (28 checks; hold
-+7.9 ps in every mode, setup +23.0 ps, no routing marker). Its own checks pass but the clock tree and utilization, the
-two pending rows, so the make ends with an error after the sign-off. It repeated `full-11` and that run's ECO
-`eco-11c` to the last figure; the hand-off views of `eco-11c` read back 320 of 320. The column below is `full-12`.
+Release 1.0 (run `full-9`, tag `v1.0`, record `runs/2026-12-23-release.rst`) had the tree of run `full-7` and no ECO
+stage. Its figures are in the first column below for comparison.
 
-| target (specification) | limit | release run `full-9` | run `full-12` (`make signoff`, `2ea43f8`) | measured by |
+| target (specification) | limit | release 1.0, run `full-9` | release 1.1, run `full-12` (`make signoff`, `2ea43f8`) | measured by |
 |---|---|---|---|---|
 | dispatch cut-through | at most 5 cycles | 3 cycles | 3 cycles | bench `+test=workload` (sign-off) |
 | dispatch rate, top-4 burst | at most 1.05 cycles a flit | 1.031 | 1.031 | bench `+test=workload` (sign-off) |
@@ -64,9 +56,9 @@ two pending rows, so the make ends with an error after the sign-off. It repeated
 | starting utilization | about 54% | **50.4%** at the floorplan (region 58.2%), 55.3% final; open | **50.4%** (same floorplan); open | `scripts/utilization.py` |
 | scan chains | 16, each flushed | 16 chains, 11,637 of 11,637 flops | 16 chains, 11,637 of 11,637 flops | `scripts/scan_shift_sim.sh` |
 | four-state simulation of the netlist | region unknown while off and at power-up, no unknown output | 9,528 of 9,528 flops and 832 of 832 SRAM output bits unknown at power-up; no unknown output; both results match the model across two power-ups; all three self-tests fail as they must (script of this revision on run full-10, whose sign-off figures equal full-9's) | pass | `scripts/fourstate_sim.sh` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | SIGNOFF PASS, 28 checks (lock not applicable in its clone; not run with `--release`) | `signoff run` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--release` | SIGNOFF PASS, 29 checks with `--release` (28 in its clone, where the lock is out of reach) | `signoff run` |
 | line and branch coverage | at least 90% | 99.8% and 99.4% | pass (sign-off) | sign-off |
-| hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | 320 of 320 items (run on `eco-11c`, whose figures `full-12` repeats) | `make handoff` |
+| hand-off views read back | every view, worst slack equal to sign-off's | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | 320 of 320 items; worst slack within 0.01 ps of sign-off's in all six mode and corner pairs | `make handoff` |
 
 ## Using it
 
