@@ -12,10 +12,17 @@ Outline
 -------
 
 The flow measures the cell and macro area of each side after the scan flops have been swapped in, before the outline
-is made. Bumps sit on a 50 um grid, so the die is a whole number of bump sites in each direction. Among those
-outlines the flow takes the one that brings the combine region nearest 54% utilization at an aspect ratio near 1.5.
-The region is the side that decides, because the band can never be lower than a dispatch SRAM with a row segment
-under it. The core keeps 1.08 um (20 sites, 4 rows) inside the die for the pins.
+is made. Bumps sit on a 50 um grid from the die's origin. By default the die is a whole number of bump sites in each
+direction. Among those outlines the flow takes the one that brings the core nearest 54% utilization at an aspect ratio
+near 1.5, leaving out any outline whose region would start above 68%. The band can never be lower than a dispatch
+SRAM with a row segment under it, so the always-on side starts far below the target and the region far above it. The
+core keeps 1.08 um (20 sites, 4 rows) inside the die for the pins.
+
+With ``KW_OUTLINE_STEP`` below the bump pitch, the sides are tried on that step, and an outline also qualifies when
+its north or east edge stops short of a whole site, as long as the edge lies within half a pitch of the last row or
+column of bump centres and every pad of that row or column lies inside the core. The bump map then keeps the same
+sites. ``make_bump_map.py``, ``pdn.tcl`` and the floorplan check apply the same rule. The setting is off by default,
+because no such outline has been through a whole sign-off run yet.
 
 .. list-table:: Measured areas (scan flops included, taps and repair excluded)
    :header-rows: 1
@@ -425,7 +432,9 @@ earlier repair put on ``scan_en`` and builds one tree for each supply region, fr
 
 Each buffer stands on the load nearest the centre of its loads, so it lies on their side of the region edge. The
 region's buffers join group ``CMB`` and so take VDD_CMB. A wire longer than 100 um gets repeaters along a path that
-turns on the driver's side of the region edge, clear of the SRAMs and their halos. The script then legalizes the
+turns on the driver's side of the region edge, clear of the SRAMs and their halos. Where a leg runs along a column
+within 3 um of the region, so that no point on it is clear, the repeater moves across to the nearest clear point on
+the driver's side, 4 um off the region edge. The script then legalizes the
 buffers and stops the flow if any pin of the tree has a slew above the limit less ``SLEW_MARGIN``. The limit is the
 timer's (320 ps, the library's maximum transition), so the target is 256 ps.
 

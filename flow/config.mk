@@ -47,6 +47,10 @@ export CAP_MARGIN = 20
 export KW_TARGET_UTILIZATION = 0.54
 export KW_ASPECT_RATIO = 1.5
 export KW_BUMP_PITCH = 50
+export KW_BUMP_PAD = 16
+# Sides of the outline are tried on this step: one bump pitch gives dies of whole bump sites only
+export KW_OUTLINE_STEP ?= $(KW_BUMP_PITCH)
+export KW_REGION_UTILIZATION_MAX = 0.68
 export PRE_FLOORPLAN_TCL = $(KW_FLOW)/scripts/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(KW_FLOW)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(KW_FLOW)/scripts/region_members.tcl

@@ -18,35 +18,65 @@ dict for {key value} $area {
 set aon_area [expr {[dict get $area aon_cells] + [dict get $area aon_macros]}]
 set cmb_area [expr {[dict get $area cmb_cells] + [dict get $area cmb_macros]}]
 
-# Pick the outline on the bump grid that brings the region nearest the target utilization at the aspect ratio
-# The always-on band and columns take their share of the core by area, but the band is never lower than the
-# dispatch SRAMs with a tap row segment under them, so the region is the side that sets the outline.
+# Pick the outline that brings the core nearest the target utilization at the aspect ratio
+# The specification's starting utilization is that of the core. The always-on band and columns take their share of
+# the core by area, but the band is never lower than the dispatch SRAMs with a tap row segment under it, so the
+# always-on side starts far below the target and the region far above it; an outline whose region would start above
+# KW_REGION_UTILIZATION_MAX is not taken.
+# Bump sites lie on the bump pitch from the die's origin. An outline is taken only where each edge lies within half a
+# pitch of the nearest row or column of bump centres, as on a die of whole sites, and every pad of those rows and
+# columns lies inside the core. Sides are tried on steps of KW_OUTLINE_STEP: on a step of one pitch, only dies of
+# whole bump sites qualify.
 # The core keeps a margin of 4 rows and 20 sites inside the die for the pins.
 set pitch $::env(KW_BUMP_PITCH)
+set half_pad [expr {$::env(KW_BUMP_PAD) / 2.0}]
+set step $::env(KW_OUTLINE_STEP)
 set target $::env(KW_TARGET_UTILIZATION)
 set aspect $::env(KW_ASPECT_RATIO)
+set region_max $::env(KW_REGION_UTILIZATION_MAX)
 set columns [expr {$::env(KW_WEST_COLUMN) + $::env(KW_EAST_COLUMN)}]
 set margin_x [expr {20 * 0.054}]
 set margin_y [expr {4 * 0.270}]
+
+# Whether a side holds whole pads up to within half a pitch of its far edge
+proc bumps_fit {side pitch half_pad margin} {
+  set sites [expr {int(ceil(double($side) / $pitch - 1e-9))}]
+  set last [expr {($sites - 0.5) * $pitch}]
+  return [expr {$side - $last <= $pitch / 2.0 + 1e-9 && $last + $half_pad <= $side - $margin + 1e-9}]
+}
+
 set best_score inf
-for {set width $pitch} {$width <= 8 * $pitch} {incr width $pitch} {
-  for {set height $width} {$height <= 2 * $width} {incr height $pitch} {
+for {set width $pitch} {$width <= 8 * $pitch} {set width [expr {$width + $step}]} {
+  if {![bumps_fit $width $pitch $half_pad $margin_x]} {
+    continue
+  }
+  for {set height $width} {$height <= 2 * $width} {set height [expr {$height + $step}]} {
+    if {![bumps_fit $height $pitch $half_pad $margin_y]} {
+      continue
+    }
     set core_width [expr {$width - 2 * $margin_x}]
     set core_height [expr {$height - 2 * $margin_y}]
     set aon_share [expr {$aon_area / ($aon_area + $cmb_area) * $core_width * $core_height}]
     set band [expr {max(($aon_share - $columns * $core_height) / ($core_width - $columns), $::env(KW_BAND_MIN_HEIGHT))}]
     set region [expr {($core_width - $columns) * ($core_height - $band)}]
     set utilization [expr {$cmb_area / $region}]
-    set score [expr {abs($utilization - $target) / $target + abs(double($height) / $width - $aspect) / $aspect}]
+    if {$utilization > $region_max} {
+      continue
+    }
+    set core_utilization [expr {($aon_area + $cmb_area) / ($core_width * $core_height)}]
+    set score [expr {abs($core_utilization - $target) / $target + abs(double($height) / $width - $aspect) / $aspect}]
     if {$score < $best_score} {
       set best_score $score
       lassign [list $width $height $band $utilization] die_width die_height band_height region_utilization
     }
   }
 }
+if {![info exists die_width]} {
+  error "floorplan: no outline holds the bumps with the region at most [expr {100 * $region_max}]%"
+}
 set ::env(DIE_AREA) "0 0 $die_width $die_height"
 set ::env(CORE_AREA) "$margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]"
 set ::env(KW_BAND_HEIGHT) $band_height
 set core_size [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
-puts [format "floorplan: die %d x %d um, utilization %.1f%% overall, %.1f%% in the region" $die_width $die_height \
+puts [format "floorplan: die %g x %g um, utilization %.1f%% overall, %.1f%% in the region" $die_width $die_height \
   [expr {100 * ($aon_area + $cmb_area) / $core_size}] [expr {100 * $region_utilization}]]

@@ -227,6 +227,45 @@ proc kw_in_box {point box margin} {
   return [expr {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin}]
 }
 
+# Move a point just off the region edge into the driver's supply region, clear of the SRAMs
+# A leg that runs along the region edge, within the halo, has no free place to slide to.
+proc kw_off_region_point {point region_box in_region halo macro_boxes core step} {
+  lassign $point x y
+  set margin [expr {$halo + $step}]
+  if {$in_region} {
+    set candidates [list [list [expr {min(max($x, [$region_box xMin] + $margin), [$region_box xMax] - $margin)}] \
+                               [expr {min(max($y, [$region_box yMin] + $margin), [$region_box yMax] - $margin)}]]]
+  } else {
+    set candidates [list [list [expr {[$region_box xMin] - $margin}] $y] [list [expr {[$region_box xMax] + $margin}] $y] \
+                         [list $x [expr {[$region_box yMin] - $margin}]]]
+  }
+  set best ""
+  set best_distance inf
+  foreach candidate $candidates {
+    if {![kw_in_box $candidate $core 0] || [kw_in_box $candidate $region_box [expr {$in_region ? -$halo : $halo}]] != $in_region} {
+      continue
+    }
+    set clear 1
+    foreach box $macro_boxes {
+      if {[kw_in_box $candidate $box $halo]} {
+        set clear 0
+      }
+    }
+    set distance [expr {abs([lindex $candidate 0] - $x) + abs([lindex $candidate 1] - $y)}]
+    if {$clear && $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Give a point in microns
+proc kw_microns {point units_per_micron} {
+  return [format "(%.1f, %.1f)" [expr {double([lindex $point 0]) / $units_per_micron}] \
+    [expr {double([lindex $point 1]) / $units_per_micron}]]
+}
+
 # Repeat the long wires of the upper levels
 # A load more than 100 um from its driver gets a buffer every 100 um or less along the path. The path turns at the
 # corner that lies on the driver's side of the region edge, and each buffer is slid along it off the SRAMs and their
@@ -276,7 +315,16 @@ foreach inst [$block getInsts] {
         }
       }
       if {$point eq ""} {
-        utl::error FLW 964 "no free place for a repeater between [$inst getName] and [[$iterm getInst] getName]"
+        set point [kw_off_region_point [kw_path_point $from $corner $to $distance] $region_box $in_region $halo \
+          $macro_boxes [$block getCoreArea] $units_per_micron]
+        if {$point ne ""} {
+          puts "scan enable tree: repeater $repeaters moved off the region edge to [kw_microns $point $units_per_micron] um"
+        }
+      }
+      if {$point eq ""} {
+        utl::error FLW 964 "no free place for a repeater between [$inst getName] and [[$iterm getInst] getName]\
+(driver at [kw_microns $from $units_per_micron], corner at [kw_microns $corner $units_per_micron], load at\
+[kw_microns $to $units_per_micron] um)"
       }
       set node [kw_place_buffer $block $branch_master "kw_scan_enable_repeater_$repeaters" {*}$point [list $node] $in_region $group]
       incr repeaters

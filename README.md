@@ -30,7 +30,9 @@ measure are missed:
   `runs/2026-12-24-clock-tree-depth.rst`, `runs/2026-12-24-clock-pin-west.rst`).
 * starting utilization, 50.4% against 54 +- 3%. No die of whole 50 um bump sites gives the gated netlist a core
   between 51% and 57% (150 x 250 um gives 50.4%, 150 x 200 um 62%), because the always-on band that the dispatch
-  SRAMs need is mostly empty.
+  SRAMs need is mostly empty. The flow can now take an outline whose north or east edge stops short of a whole site
+  while every pad stays on the die (`KW_OUTLINE_STEP`, one pitch by default; record `runs/2026-12-24-outline.rst`).
+  A 150 x 240 um die starts at 52.5% and is being judged; it has not been through the ECO stage or a whole sign-off.
 
 The SRAM power stands open as a tool row (sign-off adds only a positive power to a macro). All three rows are in
 `signoff/pending`. The RTL is frozen at `33b3421`, with one change since (the specification's RTL freeze section).
