@@ -74,11 +74,68 @@ Both trials ran from synthesis (the same netlist as ``full-12``) to global routi
      - 150 x 240 um
      - 52.5%
      - 61.4%
-     - see below
+     - routed clean; the sign-off checks run on it pass (below)
+
+``util240`` went on through detailed routing and the final report, at 8 threads beside a CI run, and was judged by
+``signoff run signoff/kwango_moe.toml -D variant=util240 --only parasitics,slack,electrical,routing,placement,grid``
+and the own clock tree check on that run's extraction. It has not been through the ECO stage.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 229 s
+   PASS  slack        54 of 54 items passed, 238 s
+   PASS  routing      6 of 6 items passed, 690 s
+   figures: die_area_um2=36000 core_area_um2=35117 cell_area_um2=9756.6 wire_length_um=4.8262e+05 period_ns=1.176 setup_slack_ns=0.033445 hold_slack_ns=0.001962
+   clock_tree_check: slow: skew 117.6 ps, earliest u_result_out.g_slice[0].head_q[32]$_SDFFE_PP0P_/CLK at 223.8 ps (limit 80)
+
+.. list-table:: Base flow of ``full-12`` against ``util240`` (no ECO on either)
+   :header-rows: 1
+
+   * - figure
+     - ``full-12`` base, 150 x 250 um
+     - ``util240``, 150 x 240 um
+   * - core and region utilization at the floorplan
+     - 50.4%, 58.2%
+     - 52.5%, 61.4%
+   * - final core and region utilization
+     - 55.2%, 63.3%
+     - 57.6%, 66.8%
+   * - hold buffers from the tree stage
+     - 6,663
+     - 3,625
+   * - global route usage, overflow
+     - 18.3%, 0
+     - 19.6%, 0
+   * - wire length, vias
+     - 469,305 um, 714,007
+     - 482,618 um, 723,473
+   * - router violations at the end
+     - 0
+     - 0
+   * - setup and hold slack (sign-off)
+     - full-11's base, the same database, missed hold by 7.8 ps at four input ports
+     - +33.4 ps and +2.0 ps (``src_in_data[4]``, fast)
+   * - clock insertion delay and skew with derate, slow
+     - 341.4 ps, 116.5 ps (after the ECO)
+     - 341.4 ps, 117.6 ps
+   * - clock insertion delay and skew with derate, fast
+     - 249.2 ps, 96.2 ps (after the ECO)
+     - 249.3 ps, 95.4 ps
+
+The shorter die moved the clock tree by about a picosecond and left routing with room to spare. The next step is a
+whole ``make signoff KW_OUTLINE_STEP=10`` from a clean checkout, with the ECO stage, before the setting becomes the
+default.
 
 Not run
 -------
 
-The DPL-0017 of ``util235`` was not diagnosed: the cell that could not be seated was not found. Neither outline has
-been through the ECO stage or a whole ``make signoff``, so ``KW_OUTLINE_STEP`` stays at one pitch by default and the
-utilization row stays pending.
+The DPL-0017 of ``util235`` was not diagnosed. The database was saved just before the failing legalization and the
+placer was run on it alone, with the same result. Only one region member stood outside the region or on an SRAM
+(``kw_clk_pad_166`` on the weights register file), and ``full-12``'s tree stage had such a cell on the same register
+file too. Moving it and a neighbouring leaf buffer off the register file, or putting the result queue SRAM's lower
+edge back on the row grid (it lies at row 296.09 here, 305.16 on ``util240``, which legalized, and 324 on
+``full-12``), left the error unchanged.
+
+Neither outline has been through the ECO stage or a whole ``make signoff``, so ``KW_OUTLINE_STEP`` stays at one pitch
+by default and the utilization row stays pending. The DRC, LVS, IR drop, power, four-state, scan shift and clamp checks were not run on
+``util240``.

@@ -66,3 +66,6 @@ rt1,2026-12-24,a77e1cc,ECO route with routing check,4,,,,,0,,,make eco FLOW_VARI
 eco-11c,2026-12-24,a77e1cc,ECO repair and route with whole sign-off run,4,23.0,0.0,7.9,,0,51330,,make eco FLOW_VARIANT=mp1 (commit 2ea43f8) on full-11 with its sign-off parasitics: one repair pass a mode (flow 66 cells; func_cmb_off read 5.9 ps and added 64; scan_shift and func none); 1003 nets routed in 46 min at 8 threads and 26.8 GB with no marker left; signoff -D variant=mp1: SIGNOFF PASS (28 passed; lock N/A in the clone); hold +7.9 ps every mode fast (head_q[41] to dispatch SRAM 3 wd_in); setup +23.0 ps; IR 1.984%; 74.37 mW (record 2026-12-24-eco-hold)
 full-12,2026-12-24,a77e1cc,make signoff with ECO: whole sign-off and own checks,4,23.0,0.0,7.9,0,0,51330,9736.2,make signoff NUM_CORES=8 in a fresh clone of 2ea43f8 (flow base; sign-off extraction; ECO eco with one repair pass a mode; whole sign-off of eco; own checks); base repeated full-11 to the wire; ECO repeated eco-11c (130 cells; 1003 nets routed clean in 54 min at 27.1 GB); SIGNOFF PASS (28 passed; lock N/A in the clone); hold +7.9 ps; setup +23.0 ps; 74.37 mW; own checks pass but clock_tree (116.5 / 96.2 ps skew with derate; 78.5 / 71.9 ps without) and utilization (50.4%); 5 h 15 min with other work beside it (record 2026-12-24-eco-hold)
 release-1.1,2026-12-24,a77e1cc,whole sign-off run with --release and hand-off,4,23.0,0.0,7.9,0,0,51330,9736.2,signoff run --release -D variant=full12 -j 6 from the project tree on the ECO database of full-12 (commit 2ea43f8): SIGNOFF PASS 29 passed (lock included) in 46 min; make handoff on it 320 of 320 items; sram_power retried a sixth time with macro_mw.fakeregfile_64x64 = -1.70 and refused (record 2026-12-24-release-1.1)
+fpbase,2026-12-24,a77e1cc,floorplan,4,,,,,,51330,,make floorplan with the outline rule of de4889f at its default step (one bump pitch) on full-12's netlist: 150 x 250 um and the same 2_floorplan.odb hash as full-12 (27cc15e5) (record 2026-12-24-outline)
+util235,2026-12-24,a77e1cc,clock tree (stopped),4,,,,,,51330,,KW_OUTLINE_STEP=5 NUM_CORES=4: die 150 x 235 um; core 53.6% and region 63.1% at the floorplan; the tree stage stopped twice: first FLW-0964 (scan enable repeater in the region halo; fixed in de4889f) then DPL-0017 on the result queue SRAM after the scan enable tree; not diagnosed (record 2026-12-24-outline)
+util240,2026-12-24,a77e1cc,GDS with sign-off checks placement grid electrical parasitics slack routing,4,33.4,0.0,2.0,0,0,51330,9756.6,KW_OUTLINE_STEP=10 from synthesis at 4 threads (detailed route and finish at 8 beside a CI run): die 150 x 240 um; core 52.5% and region 61.4% at the floorplan (57.6% and 66.8% final); 3625 tree-stage hold buffers against 6663 on full-12; global route 19.6% usage and no overflow; detailed route 1 h 47 min at 27.4 GB and no violation; 482618 um of wire; signoff --only parasitics slack electrical routing placement grid all PASS without the ECO stage (hold +2.0 ps at src_in_data[4] fast; setup +33.4 ps); own clock tree 341.4 / 117.6 ps slow and 249.3 / 95.4 ps fast (spread 79.7 / 71.7 ps); no ECO and no whole sign-off run (record 2026-12-24-outline)

@@ -32,7 +32,8 @@ measure are missed:
   between 51% and 57% (150 x 250 um gives 50.4%, 150 x 200 um 62%), because the always-on band that the dispatch
   SRAMs need is mostly empty. The flow can now take an outline whose north or east edge stops short of a whole site
   while every pad stays on the die (`KW_OUTLINE_STEP`, one pitch by default; record `runs/2026-12-24-outline.rst`).
-  A 150 x 240 um die starts at 52.5% and is being judged; it has not been through the ECO stage or a whole sign-off.
+  A 150 x 240 um die starts at 52.5%. Run `util240` routed it clean, and the sign-off checks run on it (slack,
+  electrical, routing, placement, grid) pass without the ECO stage; it has had no whole sign-off run yet.
 
 The SRAM power stands open as a tool row (sign-off adds only a positive power to a macro). All three rows are in
 `signoff/pending`. The RTL is frozen at `33b3421`, with one change since (the specification's RTL freeze section).
@@ -75,6 +76,7 @@ module (`$PYTHON_EXE`) for the layout picture, rumur for the model checks, and P
 | `make model` | the Murphi model checks (outside CI, about 4 minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow`, through the GDS |
 | `make signoff NUM_CORES=8` | the flow to GDS (variant `base`), sign-off's extraction of it (`--only parasitics`), the ECO stage (variant `eco`), then the whole `signoff run` of the ECO's database in `build/signoff/kwango_moe` and the project's own checks on it (`make signoff-final` repeats these two, `make own-checks` the last); the figures repeat exactly at 8 threads |
+| `make place KW_OUTLINE_STEP=10` | the flow with outlines tried on a 10 um step, so that the die may stop short of a whole bump site (150 x 240 um for this netlist); the flow's default takes whole sites only |
 | `make cts KW_CLOCK_BALANCE=1` | the tree stage with the leaf balance of the clock tree, which the release leaves off |
 | `make eco FLOW_VARIANT=eco ECO_FROM=base ECO_SIGNOFF=DIR` | repairs the routed database of `ECO_FROM` against sign-off's parasitics in `DIR`, one pass a timing mode (the flow's constraints, then hold in `func_cmb_off`, `scan_shift` and `func`), reroutes only the changed nets and those whose guides they cross, then writes the variant's final report and GDS (`ECO_STEP=passes` runs the repair alone, `ECO_STEP=route` the route alone); the route takes about 26 GB |
 | `make handoff FLOW_VARIANT=eco SIGNOFF_OUT=build/signoff/kwango_moe` | the hand-off views (GDS, LEF, Liberty, netlist with supplies, SPEF, SDC, UPF, bump map, IR maps) in `build/handoff`, each read back and compared with sign-off (integration notes) |
