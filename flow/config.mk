@@ -47,11 +47,6 @@ export CAP_MARGIN = 20
 export KW_TARGET_UTILIZATION = 0.54
 export KW_ASPECT_RATIO = 1.5
 export KW_BUMP_PITCH = 50
-export KW_BUMP_PAD = 16
-# Sides of the outline are tried on this step. At 10 um the north or east edge may stop short of a whole bump site
-# while every pad stays on the die: this netlist then gets 150 x 240 um and 52.5% at the start, where whole sites
-# (KW_OUTLINE_STEP=$(KW_BUMP_PITCH)) give 150 x 250 um and 50.4% against the specification's 54 +- 3%.
-export KW_OUTLINE_STEP ?= 10
 export KW_REGION_UTILIZATION_MAX = 0.68
 export PRE_FLOORPLAN_TCL = $(KW_FLOW)/scripts/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(KW_FLOW)/scripts/floorplan.tcl

@@ -5,6 +5,7 @@ module kw_acc_bank #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic [3:0]   phase,
   input  logic         op_valid,
   input  logic         op_first,
@@ -302,10 +303,10 @@ module kw_acc_bank #(
     end
   end
 
-  read_write_apart: assert property (@(posedge clk) disable iff (rst) !(read_now && write_now));
-  one_reader: assert property (@(posedge clk) disable iff (rst) !(slot_start && op_valid && !op_first && format_read));
-  forward_one_hot: assert property (@(posedge clk) disable iff (rst) (forward_hit & (forward_hit - 1'b1)) == '0);
-  format_after_write: assert property (@(posedge clk) disable iff (rst) !(slot_start && format_read && format_in_flight));
-  phase_one_hot: assert property (@(posedge clk) disable iff (rst) (phase & (phase - 4'd1)) == 4'd0);
+  read_write_apart: assert property (@(posedge clk) disable iff (rst || scan_mode) !(read_now && write_now));
+  one_reader: assert property (@(posedge clk) disable iff (rst || scan_mode) !(slot_start && op_valid && !op_first && format_read));
+  forward_one_hot: assert property (@(posedge clk) disable iff (rst || scan_mode) (forward_hit & (forward_hit - 1'b1)) == '0);
+  format_after_write: assert property (@(posedge clk) disable iff (rst || scan_mode) !(slot_start && format_read && format_in_flight));
+  phase_one_hot: assert property (@(posedge clk) disable iff (rst || scan_mode) (phase & (phase - 4'd1)) == 4'd0);
 
 endmodule

@@ -78,7 +78,10 @@ module kw_apb (
 
   // Run the four-phase handshake with the register file
   // While the core is in reset every access ends at once with an error, and
-  // a new request waits for the acknowledge of an abandoned one to fall.
+  // the request and busy flops are cleared whether an access is open or not,
+  // so that a request left high by scan shift cannot outlive an engine reset
+  // (the register file acts only on a request seen low since its reset). A
+  // new request waits for the acknowledge of an abandoned one to fall.
   always_ff @(posedge pclk) begin
     if (prst) begin
       busy_q <= 1'b0;
@@ -88,18 +91,16 @@ module kw_apb (
       prdata_q <= 32'd0;
     end else begin
       pready_q <= 1'b0;
-      if (start && !core_alive_synced) begin
-        pready_q <= 1'b1;
-        pslverr_q <= 1'b1;
-        prdata_q <= 32'd0;
-      end else if (start) begin
-        busy_q <= 1'b1;
-      end else if (busy_q && !core_alive_synced) begin
+      if (!core_alive_synced) begin
         busy_q <= 1'b0;
         req_q <= 1'b0;
-        pready_q <= 1'b1;
-        pslverr_q <= 1'b1;
-        prdata_q <= 32'd0;
+        if (start || busy_q) begin
+          pready_q <= 1'b1;
+          pslverr_q <= 1'b1;
+          prdata_q <= 32'd0;
+        end
+      end else if (start) begin
+        busy_q <= 1'b1;
       end else if (busy_q && !req_q && !ack_synced) begin
         req_q <= 1'b1;
       end else if (busy_q && req_q && ack_synced) begin

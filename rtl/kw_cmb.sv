@@ -5,6 +5,7 @@ module kw_cmb #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic         rx_push,
   input  logic [255:0] rx_data,
   input  logic [2:0]   rx_expert,
@@ -38,6 +39,7 @@ module kw_cmb #(
   kw_ret_rx u_ret_rx (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .push(rx_push),
     .push_data(rx_data),
     .push_expert(rx_expert),
@@ -85,6 +87,7 @@ module kw_cmb #(
   kw_matcher #(.LANES(LANES)) u_matcher (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .head_valid(head_valid),
     .head_data(head_data),
     .head_expert(head_expert),
@@ -130,6 +133,7 @@ module kw_cmb #(
     kw_acc_bank #(.LANES(LANES)) u_acc_bank (
       .clk(clk),
       .rst(rst),
+      .scan_mode(scan_mode),
       .phase(bank_phase[4*bank +: 4]),
       .op_valid(op_valid[bank]),
       .op_first(op_first[bank]),
@@ -159,6 +163,7 @@ module kw_cmb #(
   kw_formatter u_formatter (
     .clk(clk),
     .rst(rst),
+    .scan_mode(scan_mode),
     .row_valid(row_valid),
     .row_zero(row_zero),
     .row_tag(row_tag),

@@ -2,6 +2,7 @@
 
 module kw_dispatch_buf (
   input  logic         clk,
+  input  logic         scan_mode,
   input  logic [3:0]   write_en,
   input  logic [7:0]   write_addr,
   input  logic [255:0] write_data,
@@ -28,6 +29,6 @@ module kw_dispatch_buf (
   end
 
   // Check port ownership
-  port_exclusive : assert property (@(posedge clk) !((write_en != 4'd0) && read_en));
+  port_exclusive : assert property (@(posedge clk) disable iff (scan_mode) !((write_en != 4'd0) && read_en));
 
 endmodule

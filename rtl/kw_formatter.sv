@@ -3,6 +3,7 @@
 module kw_formatter (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic         row_valid,
   input  logic         row_zero,
   input  logic [4:0]   row_tag,
@@ -298,7 +299,7 @@ module kw_formatter (
   assign busy = slot_release || read_valid || queue_write || (complete_count != 4'd0) || (send_state != SEND_IDLE) || read_in_flight || (out_valid != 3'd0);
 
   // Check the output buffer and the header push
-  no_out_overflow: assert property (@(posedge clk) disable iff (rst) !(out_push && !out_pop && (out_valid == 3'b111)));
-  one_push: assert property (@(posedge clk) disable iff (rst) !(header_push && read_in_flight));
+  no_out_overflow: assert property (@(posedge clk) disable iff (rst || scan_mode) !(out_push && !out_pop && (out_valid == 3'b111)));
+  one_push: assert property (@(posedge clk) disable iff (rst || scan_mode) !(header_push && read_in_flight));
 
 endmodule

@@ -5,6 +5,7 @@ module kw_matcher #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic         head_valid,
   input  logic [255:0] head_data,
   input  logic [2:0]   head_expert,
@@ -557,14 +558,14 @@ module kw_matcher #(
   assign busy = (record_stage != 2'd0) || (live != 32'd0) || head_valid || (op_valid != 4'd0) || row_valid;
 
   // Check the scheduling invariants
-  record_spacing: assert property (@(posedge clk) disable iff (rst) !(rec_valid && (record_stage != 2'd0)));
-  one_reader: assert property (@(posedge clk) disable iff (rst) !(flit_go && !lookup_first && format_take && !candidate_zero));
-  pick_one_hot: assert property (@(posedge clk) disable iff (rst) (pick & (pick - 32'd1)) == 32'd0);
-  commit_apart: assert property (@(posedge clk) disable iff (rst) !(record_commit && flit_go && (head_tag == record_tag)));
-  take_apart: assert property (@(posedge clk) disable iff (rst) !(record_commit && format_take && (candidate_tag == record_tag)));
-  empty_mark: assert property (@(posedge clk) disable iff (rst)
+  record_spacing: assert property (@(posedge clk) disable iff (rst || scan_mode) !(rec_valid && (record_stage != 2'd0)));
+  one_reader: assert property (@(posedge clk) disable iff (rst || scan_mode) !(flit_go && !lookup_first && format_take && !candidate_zero));
+  pick_one_hot: assert property (@(posedge clk) disable iff (rst || scan_mode) (pick & (pick - 32'd1)) == 32'd0);
+  commit_apart: assert property (@(posedge clk) disable iff (rst || scan_mode) !(record_commit && flit_go && (head_tag == record_tag)));
+  take_apart: assert property (@(posedge clk) disable iff (rst || scan_mode) !(record_commit && format_take && (candidate_tag == record_tag)));
+  empty_mark: assert property (@(posedge clk) disable iff (rst || scan_mode)
                               (record_empty_tag != 32'd0) == (record_commit && (record_expected == 3'd0)));
-  data_with_flit: assert property (@(posedge clk) disable iff (rst) !flit_go || head_valid);
-  take_pending: assert property (@(posedge clk) disable iff (rst) !(format_take && !pending[{candidate_tag, candidate_flit}]));
+  data_with_flit: assert property (@(posedge clk) disable iff (rst || scan_mode) !flit_go || head_valid);
+  take_pending: assert property (@(posedge clk) disable iff (rst || scan_mode) !(format_take && !pending[{candidate_tag, candidate_flit}]));
 
 endmodule

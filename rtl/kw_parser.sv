@@ -3,6 +3,7 @@
 module kw_parser (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
 
   input  logic         src_in_valid,
   output logic         src_in_ready,
@@ -386,11 +387,11 @@ module kw_parser (
   assign hdr_error_event = hdr_error_event_q;
 
   // Check queue and tag invariants and the slice copies
-  no_overflow : assert property (@(posedge clk) disable iff (rst_q) !(push && skid_valid_q));
-  header_not_combine_busy : assert property (@(posedge clk) disable iff (rst_q) !(push_header && cmb_busy_q[in_tag]));
-  header_in_order : assert property (@(posedge clk) disable iff (rst_q) !(pop_header && write_flit_q != 3'd0));
-  ready_copies : assert property (@(posedge clk) disable iff (rst || rst_q) ready_slice_q == {4{ready_q}});
-  queue_copies : assert property (@(posedge clk) disable iff (rst_q) (head_valid_slice_q == {4{head_valid_q}}) && (skid_valid_slice_q == {4{skid_valid_q}}));
-  write_copies : assert property (@(posedge clk) disable iff (rst_q) pop_data_slice == {4{pop_data}});
+  no_overflow : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(push && skid_valid_q));
+  header_not_combine_busy : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(push_header && cmb_busy_q[in_tag]));
+  header_in_order : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(pop_header && write_flit_q != 3'd0));
+  ready_copies : assert property (@(posedge clk) disable iff (rst || rst_q || scan_mode) ready_slice_q == {4{ready_q}});
+  queue_copies : assert property (@(posedge clk) disable iff (rst_q || scan_mode) (head_valid_slice_q == {4{head_valid_q}}) && (skid_valid_slice_q == {4{skid_valid_q}}));
+  write_copies : assert property (@(posedge clk) disable iff (rst_q || scan_mode) pop_data_slice == {4{pop_data}});
 
 endmodule

@@ -223,10 +223,18 @@ module kw_pwr_ctrl (
     end
   end
 
-  // Open every gate in scan mode
+  // Open the gates in scan mode once the supply is up
+  // Scan mode requests the supply, and opens the clamps and releases the
+  // region reset only while the regulator's acknowledge pin is high. The pin,
+  // not its synchronizer, qualifies them: the synchronizer is on a scan chain
+  // and would change while the chains shift, and the pin is held high through
+  // the shift. The region clock gate takes the same qualifier at the top.
+  logic       scan_open;
+
+  assign scan_open = scan_mode & pmu_cmb_ack;
   assign pmu_cmb_req = req_q | scan_mode;
-  assign clamp_pass = pass_q | scan_mode;
-  assign region_rst = (region_rst_q & ~scan_mode) | rst;
+  assign clamp_pass = pass_q | scan_open;
+  assign region_rst = (region_rst_q & ~scan_open) | rst;
   assign region_clock_en = clock_en_q;
   assign cmb_busy_clear = busy_clear_q;
 
@@ -242,6 +250,6 @@ module kw_pwr_ctrl (
   assign power_down_event = down_event_q;
 
   // Check that the request is raised only against a low acknowledge
-  request_on_low_ack : assert property (@(posedge clk) disable iff (rst_q) !((state_next == WAIT_RISE) && ack));
+  request_on_low_ack : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !((state_next == WAIT_RISE) && ack));
 
 endmodule

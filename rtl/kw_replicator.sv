@@ -3,6 +3,7 @@
 module kw_replicator (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
 
   input  logic         dispatch_en,
   input  logic [5:0]   credits_init,
@@ -49,6 +50,7 @@ module kw_replicator (
   logic         rst_q;
 
   logic         credit_in_q;
+  logic [5:0]   outstanding_q;
   logic [5:0]   credit_q;
 
   logic         read_active_q;
@@ -84,28 +86,39 @@ module kw_replicator (
   // Grant the port and a credit
   // A credit returned in the previous cycle is spent at once, before it
   // reaches the counter.
+  logic         credit_back;
+  logic [5:0]   outstanding_next;
+  logic [6:0]   free_next;
   logic         credit_ok;
   logic         read_issue;
   logic         take;
 
-  assign credit_ok = (credit_q != 6'd0) | credit_in_q;
+  assign credit_ok = (credit_q != 6'd0) | credit_back;
   assign port_free = ~read_active_q & ~pending_valid_q;
   assign cut_allow = dispatch_en & port_free & credit_ok;
   assign read_issue = dispatch_en & read_active_q & credit_ok;
   assign take = cut_valid | read_issue;
 
   // Count dispatch credits
+  // The count of flits at the crossbar goes on whatever DISPATCH_EN is, so a
+  // pause neither forgets flits still there nor drops credits that return
+  // during it. The free count is XBAR_CREDITS less the flits outstanding
+  // after this edge, and zero while that is not positive, so lowering
+  // XBAR_CREDITS holds dispatch until enough credits are back. A credit with
+  // no flit outstanding is a crossbar fault and is ignored.
+  assign credit_back = credit_in_q & (outstanding_q != 6'd0);
+  assign outstanding_next = outstanding_q + {5'd0, take} - {5'd0, credit_back};
+  assign free_next = {1'b0, credits_init} - {1'b0, outstanding_next};
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       credit_in_q <= 1'b0;
+      outstanding_q <= 6'd0;
       credit_q <= 6'd16;
     end else begin
       credit_in_q <= xbar_tx_credit;
-      if (!dispatch_en) begin
-        credit_q <= credits_init;
-      end else begin
-        credit_q <= credit_q + {5'd0, credit_in_q} - {5'd0, take};
-      end
+      outstanding_q <= outstanding_next;
+      credit_q <= free_next[6] ? 6'd0 : free_next[5:0];
     end
   end
 
@@ -267,9 +280,10 @@ module kw_replicator (
   assign xbar_tx_combine = tx_combine_q;
 
   // Check the port schedule and the slice copies
-  one_source : assert property (@(posedge clk) disable iff (rst_q) !(cut_valid && (pending_valid_q || read_issue)));
-  credit_kept : assert property (@(posedge clk) disable iff (rst_q) !(take && !credit_ok));
-  pending_copies : assert property (@(posedge clk) disable iff (rst_q) pending_slice_q == {4{pending_valid_q}});
-  cut_copies : assert property (@(posedge clk) disable iff (rst_q) cut_valid_slice == {4{cut_valid}});
+  one_source : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(cut_valid && (pending_valid_q || read_issue)));
+  credit_kept : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(take && !credit_ok));
+  pending_copies : assert property (@(posedge clk) disable iff (rst_q || scan_mode) pending_slice_q == {4{pending_valid_q}});
+  credit_bound : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(take && !credit_back && (outstanding_q >= $past(credits_init))));
+  cut_copies : assert property (@(posedge clk) disable iff (rst_q || scan_mode) cut_valid_slice == {4{cut_valid}});
 
 endmodule

@@ -3,6 +3,7 @@
 module kw_result_out (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
 
   input  logic         res_valid,
   input  logic [255:0] res_data,
@@ -142,8 +143,8 @@ module kw_result_out (
   assign result_event = result_event_q;
 
   // Check the skid entry and the quarter copies
-  no_overflow : assert property (@(posedge clk) disable iff (rst_q) !(push && skid_valid_q));
-  queue_copies : assert property (@(posedge clk) disable iff (rst || rst_q)
+  no_overflow : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(push && skid_valid_q));
+  queue_copies : assert property (@(posedge clk) disable iff (rst || rst_q || scan_mode)
     (ready_slice_q == {4{ready_q}}) && (head_valid_slice_q == {4{head_valid_q}}) && (skid_valid_slice_q == {4{skid_valid_q}}));
 
 endmodule

@@ -3,6 +3,7 @@
 module kw_ret_front (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
 
   input  logic         cmb_running,
 
@@ -103,6 +104,6 @@ module kw_ret_front (
   assign drop_event = drop_q;
 
   // Check that no more credits are owed than the buffer holds
-  credit_bound : assert property (@(posedge clk) disable iff (rst_q) pending_q <= 4'd8);
+  credit_bound : assert property (@(posedge clk) disable iff (rst_q || scan_mode) pending_q <= 4'd8);
 
 endmodule

@@ -3,6 +3,7 @@
 module kw_ret_rx (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic         push,
   input  logic [255:0] push_data,
   input  logic [2:0]   push_expert,
@@ -119,9 +120,9 @@ module kw_ret_rx (
 
   assign stored_head = {entry_data[read_pointer], entry_expert[read_pointer], entry_tag[read_pointer], entry_flit[read_pointer]};
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && !pop && (count == 4'(DEPTH))));
-  no_underflow: assert property (@(posedge clk) disable iff (rst) !(pop && !head_valid));
-  head_matches: assert property (@(posedge clk) disable iff (rst)
+  no_overflow: assert property (@(posedge clk) disable iff (rst || scan_mode) !(push && !pop && (count == 4'(DEPTH))));
+  no_underflow: assert property (@(posedge clk) disable iff (rst || scan_mode) !(pop && !head_valid));
+  head_matches: assert property (@(posedge clk) disable iff (rst || scan_mode)
                                  !head_valid || ({head_data, head_expert, head_tag, head_flit} == stored_head));
 
 endmodule

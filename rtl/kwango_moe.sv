@@ -220,6 +220,7 @@ module kwango_moe #(
   kw_parser u_parser (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .src_in_valid    (src_in_valid),
     .src_in_ready    (src_in_ready),
     .src_in_data     (src_in_data),
@@ -258,6 +259,7 @@ module kwango_moe #(
 
   kw_dispatch_buf u_dispatch_buf (
     .clk        (clk),
+    .scan_mode  (scan_mode),
     .write_en   (buf_write_en),
     .write_addr (buf_write_addr),
     .write_data (buf_write_data),
@@ -269,6 +271,7 @@ module kwango_moe #(
   kw_replicator u_replicator (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .dispatch_en     (dispatch_en),
     .credits_init    (xbar_credits),
     .xbar_tx_credit  (xbar_tx_credit),
@@ -308,6 +311,7 @@ module kwango_moe #(
   kw_ret_front u_ret_front (
     .clk             (clk),
     .rst             (rst),
+    .scan_mode       (scan_mode),
     .cmb_running     (cmb_running),
     .xbar_rx_valid   (xbar_rx_valid),
     .xbar_rx_data    (xbar_rx_data),
@@ -330,7 +334,7 @@ module kwango_moe #(
 
   kw_clock_gate u_cmb_clock_gate (
     .clk         (clk),
-    .enable      (region_clock_en | scan_mode),
+    .enable      (region_clock_en | (scan_mode & pmu_cmb_ack)),
     .test_enable (scan_en),
     .gated_clk   (cmb_clk)
   );
@@ -362,6 +366,7 @@ module kwango_moe #(
   ) u_cmb (
     .clk            (cmb_clk),
     .rst            (cmb_rst_q),
+    .scan_mode      (scan_mode),
     .rx_push        (rx_push),
     .rx_data        (rx_data),
     .rx_expert      (rx_expert),
@@ -441,6 +446,7 @@ module kwango_moe #(
   kw_result_out u_result_out (
     .clk           (clk),
     .rst           (rst),
+    .scan_mode     (scan_mode),
     .res_valid     (res_valid_clamped),
     .res_data      (res_data_clamped),
     .res_ready     (res_ready),

@@ -5,10 +5,10 @@ kwango_moe,bench_lanes,4
 kwango_moe,bench_peak_end_ns,2279.8
 kwango_moe,bench_peak_start_ns,726.3
 kwango_moe,bench_return_cycles_per_flit,4.137
-kwango_moe,cell_area_um2,9758.29
+kwango_moe,cell_area_um2,9776.37
 kwango_moe,combine_rate_ratio,1.03425
-kwango_moe,core_area_um2,35116.8
-kwango_moe,die_area_um2,36000
+kwango_moe,core_area_um2,36593.3
+kwango_moe,die_area_um2,37500
 kwango_moe,excepted_endpoints,588
 kwango_moe,exceptions,27
 kwango_moe,hold_slack_ns,0.000441

@@ -844,8 +844,9 @@ def main():
     parser.add_argument("--always-on-supply", default="VDD")
     parser.add_argument("--switched-supply", default="VDD_CMB")
     parser.add_argument("--control-unit", default="u_pwr_ctrl")
-    # scan_mode opens every clamp for scan shift, so the clamp control may read that port
-    parser.add_argument("--bypass-port", action="append", default=["scan_mode"])
+    # scan_mode opens every clamp for scan shift while the regulator's acknowledge pin is high, so the clamp control
+    # may read those two ports
+    parser.add_argument("--bypass-port", action="append", default=["scan_mode", "pmu_cmb_ack"])
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     args = parser.parse_args()
 

@@ -2,7 +2,6 @@
 """Floorplan and scan check of a placed Kwango-MoE database."""
 
 import os
-import math
 import re
 import subprocess
 import sys
@@ -110,16 +109,8 @@ def check_outline(block, settings, checker):
     die = box_um(block.getDieArea(), dbu)
     pitch = float(settings["KW_BUMP_PITCH"])
     width, height = die[2] - die[0], die[3] - die[1]
-    # Bump sites lie on the pitch from the die's origin: each edge lies within half a pitch of the last site's
-    # centre, as on a die of whole sites, and that site's pad lies inside the core
-    half_pad = float(settings["KW_BUMP_PAD"]) / 2
-    core_box = box_um(block.getCoreArea(), dbu)
-    fits = []
-    for side, core_edge in ((width, core_box[2]), (height, core_box[3])):
-        last = (math.ceil(side / pitch - 1e-9) - 0.5) * pitch
-        fits.append(side - last <= pitch / 2 + 1e-6 and last + half_pad <= min(core_edge, side) + 1e-6)
-    checker.check(all(fits), f"die {width:g} x {height:g} um holds whole {2 * half_pad:g} um pads on the {pitch:g} um "
-                  "bump grid within half a pitch of each edge")
+    checker.check(abs(width / pitch - round(width / pitch)) < 1e-6 and abs(height / pitch - round(height / pitch)) < 1e-6,
+                  f"die {width:g} x {height:g} um lies on the {pitch:g} um bump grid")
     checker.check(1.3 <= height / width <= 1.7, f"die aspect ratio {height / width:.2f} is about 1.5")
 
     region = block.findRegion("CMB")

@@ -23,7 +23,7 @@ mapfile -t kit_files < <(printf '%s\n' "${kit_files[@]}" | sort -u)
 # build
 echo "run_bench: building in $build"
 mkdir -p "$build"
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD \
   --top-module kw_tb -Mdir "$build/obj" \
   rtl/*.sv sim/macros/*.sv "${kit_files[@]}" \

@@ -2,7 +2,6 @@
 """Bump map generator"""
 
 import argparse
-import math
 import string
 import sys
 
@@ -15,7 +14,6 @@ def parse_arguments():
                         help="box of the combine region CMB in um")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
     parser.add_argument("--pad", type=float, default=16.0, help="pad width in um")
-    parser.add_argument("--margin", type=float, default=1.08, help="margin between the die and the core in um")
     parser.add_argument("--load", nargs=2, type=float, metavar=("VDD", "VDD_CMB"), required=True,
                         help="peak load current of each power rail in mA, from the static IR estimate")
     parser.add_argument("--feed-row", type=int, metavar="ROWS",
@@ -26,16 +24,8 @@ def parse_arguments():
     return parser.parse_args()
 
 
-def bump_sites(side, pitch, half, margin):
-    """Rows or columns of bump sites on one side, or None where the side does not hold them.
-
-    Sites lie on the pitch from the die's origin. The side's far edge must lie within half a pitch of the last
-    site's centre, as on a die of whole sites, and that site's pad must lie inside the core."""
-    sites = math.ceil(side / pitch - 1e-9)
-    last = (sites - 0.5) * pitch
-    if side - last > pitch / 2 + 1e-9 or last + half > side - margin + 1e-9:
-        return None
-    return sites
+def is_multiple(value, pitch):
+    return abs(value / pitch - round(value / pitch)) < 1e-6
 
 
 def site_domain(x, y, half, region):
@@ -90,13 +80,12 @@ def main():
     half = arguments.pad / 2
 
     # check the outline against the bump grid
+    if not (is_multiple(width, pitch) and is_multiple(height, pitch)):
+        sys.exit(f"error: die {width} x {height} um is not a multiple of the {pitch} um bump pitch")
     if arguments.pad >= pitch:
         sys.exit("error: pad does not fit its site")
-    columns = bump_sites(width, pitch, half, arguments.margin)
-    rows = bump_sites(height, pitch, half, arguments.margin)
-    if columns is None or rows is None:
-        sys.exit(f"error: die {width} x {height} um does not hold whole pads within half a {pitch} um pitch of "
-                 "each edge")
+    columns = round(width / pitch)
+    rows = round(height / pitch)
     if rows > len(string.ascii_uppercase):
         sys.exit("error: too many bump rows")
 
@@ -147,8 +136,6 @@ def main():
     # write the map
     command = ("flow/bumps/make_bump_map.py --die {:g} {:g} --region {:g} {:g} {:g} {:g} --pitch {:g} --pad {:g} "
                "--load {:g} {:g}").format(width, height, *arguments.region, pitch, arguments.pad, *arguments.load)
-    if arguments.margin != 1.08:
-        command += f" --margin {arguments.margin:g}"
     if arguments.feed_row is not None:
         command += f" --feed-row {arguments.feed_row}"
     for name, net in chosen.items():

@@ -346,16 +346,10 @@ if {$cmb_net ne "NULL" && [llength [$cmb_net getSWires]] > 0} {
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-# Sites lie on the pitch from the die's origin; each edge lies within half a pitch of the last site's centre, and
-# that site's pad lies inside the core, as pre_floorplan.tcl chose the outline
-set core [$block getCoreArea]
-set columns [expr {int(ceil($die_width / $bump_pitch - 1e-9))}]
-set rows [expr {int(ceil($die_height / $bump_pitch - 1e-9))}]
-set last_x [expr {($columns - 0.5) * $bump_pitch}]
-set last_y [expr {($rows - 0.5) * $bump_pitch}]
-if {$die_width - $last_x > $bump_pitch / 2.0 + 0.001 || $die_height - $last_y > $bump_pitch / 2.0 + 0.001 || \
-    $last_x + $pad / 2.0 > double([$core xMax]) / $dbu + 0.001 || $last_y + $pad / 2.0 > double([$core yMax]) / $dbu + 0.001} {
-  error "pdn: die $die_width x $die_height um does not hold whole pads within half a $bump_pitch um pitch of each edge"
+set columns [expr {round($die_width / $bump_pitch)}]
+set rows [expr {round($die_height / $bump_pitch)}]
+if {abs($columns * $bump_pitch - $die_width) > 0.001 || abs($rows * $bump_pitch - $die_height) > 0.001} {
+  error "pdn: die $die_width x $die_height um is not aligned to the $bump_pitch um bump grid"
 }
 if {[llength $bumps] != $columns * $rows} {
   error "pdn: bump map has [llength $bumps] sites, the die holds [expr {$columns * $rows}]"

@@ -23,14 +23,9 @@ set cmb_area [expr {[dict get $area cmb_cells] + [dict get $area cmb_macros]}]
 # the core by area, but the band is never lower than the dispatch SRAMs with a tap row segment under it, so the
 # always-on side starts far below the target and the region far above it; an outline whose region would start above
 # KW_REGION_UTILIZATION_MAX is not taken.
-# Bump sites lie on the bump pitch from the die's origin. An outline is taken only where each edge lies within half a
-# pitch of the nearest row or column of bump centres, as on a die of whole sites, and every pad of those rows and
-# columns lies inside the core. Sides are tried on steps of KW_OUTLINE_STEP: on a step of one pitch, only dies of
-# whole bump sites qualify.
+# The die holds whole bump sites: both sides are multiples of the bump pitch.
 # The core keeps a margin of 4 rows and 20 sites inside the die for the pins.
 set pitch $::env(KW_BUMP_PITCH)
-set half_pad [expr {$::env(KW_BUMP_PAD) / 2.0}]
-set step $::env(KW_OUTLINE_STEP)
 set target $::env(KW_TARGET_UTILIZATION)
 set aspect $::env(KW_ASPECT_RATIO)
 set region_max $::env(KW_REGION_UTILIZATION_MAX)
@@ -38,22 +33,9 @@ set columns [expr {$::env(KW_WEST_COLUMN) + $::env(KW_EAST_COLUMN)}]
 set margin_x [expr {20 * 0.054}]
 set margin_y [expr {4 * 0.270}]
 
-# Whether a side holds whole pads up to within half a pitch of its far edge
-proc bumps_fit {side pitch half_pad margin} {
-  set sites [expr {int(ceil(double($side) / $pitch - 1e-9))}]
-  set last [expr {($sites - 0.5) * $pitch}]
-  return [expr {$side - $last <= $pitch / 2.0 + 1e-9 && $last + $half_pad <= $side - $margin + 1e-9}]
-}
-
 set best_score inf
-for {set width $pitch} {$width <= 8 * $pitch} {set width [expr {$width + $step}]} {
-  if {![bumps_fit $width $pitch $half_pad $margin_x]} {
-    continue
-  }
-  for {set height $width} {$height <= 2 * $width} {set height [expr {$height + $step}]} {
-    if {![bumps_fit $height $pitch $half_pad $margin_y]} {
-      continue
-    }
+for {set width $pitch} {$width <= 8 * $pitch} {incr width $pitch} {
+  for {set height $width} {$height <= 2 * $width} {incr height $pitch} {
     set core_width [expr {$width - 2 * $margin_x}]
     set core_height [expr {$height - 2 * $margin_y}]
     set aon_share [expr {$aon_area / ($aon_area + $cmb_area) * $core_width * $core_height}]

@@ -22,8 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfil
 
 # Hold scan shift on
 set_case_analysis 1 [get_ports scan_en]
-# Hold the test mode on, which opens the clock gates, clamps and region reset
+# Hold the test mode on, which opens the clock gates
 set_case_analysis 1 [get_ports scan_mode]
+# Hold the regulator acknowledge high, as the scan procedure does through the shift (integration notes, Scan): with
+# the test mode it opens the clamps, the region reset and the region clock gate, so the shift is timed with VDD_CMB up
+set_case_analysis 1 [get_ports pmu_cmb_ack]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

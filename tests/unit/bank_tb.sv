@@ -27,6 +27,7 @@ module bank_tb;
   kw_acc_bank #(.LANES(LANES)) dut (
     .clk(clk),
     .rst(rst),
+    .scan_mode(1'b0),
     .phase(phase),
     .op_valid(op_valid),
     .op_first(op_first),

@@ -30,6 +30,7 @@ module cmb_tb;
   kw_cmb #(.LANES(LANES)) dut (
     .clk(clk),
     .rst(rst),
+    .scan_mode(1'b0),
     .rx_push(rx_push),
     .rx_data(rx_data),
     .rx_expert(rx_expert),
