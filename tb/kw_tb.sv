@@ -1978,6 +1978,63 @@ module kw_tb;
       send(make_token(5'd9, random_bitmap(rand_range(1, 4))));
     wait_idle(3000, "tag reuse");
     check_counters("after dispatch");
+    dispatch_pause();
+  endtask
+
+  // Clear and set DISPATCH_EN while every credit is at the crossbar. The
+  // crossbar keeps each credit for 400 cycles, so both CTRL writes are done
+  // before the first one comes back, and dispatch must wait for it.
+  task automatic dispatch_pause();
+    kw_token tokens[$];
+    int waited;
+    longint resumed;
+    note("DISPATCH_EN cleared and set with every credit at the crossbar");
+    full_reset();
+    xbar.credit_delay = 400;
+    xbar.outstanding_peak = 0;
+    for (int i = 0; i < 8; i++) begin
+      kw_token token;
+      token = make_token(5'(i), 8'h0F);
+      tokens.push_back(token);
+      send(token);
+    end
+
+    // wait for dispatch to stop at zero credits
+    waited = 0;
+    while (xbar.outstanding < xbar.credit_limit && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(8);
+    if (xbar.outstanding != xbar.credit_limit)
+      fail($sformatf("bench: %0d flits at the crossbar before the pause, expected %0d", xbar.outstanding,
+                     xbar.credit_limit));
+    note($sformatf("%0d flits at the crossbar %0d cycles after the first header", xbar.outstanding,
+                   cycle - tokens[0].accept_cycle));
+
+    // pause and resume
+    ctrl_value[0] = 0;
+    reg_write(REG_CTRL, ctrl_value);
+    ctrl_value[0] = 1;
+    reg_write(REG_CTRL, ctrl_value);
+    resumed = cycle;
+    if (resumed - tokens[0].first_flit_cycle >= longint'(xbar.credit_delay))
+      fail("bench: the CTRL writes ended after the first credit came back");
+    clocks(40);
+    note($sformatf("%0d flits at the crossbar after DISPATCH_EN was set again", xbar.outstanding));
+
+    // every flit still leaves as credits come back
+    wait_idle(12000, "dispatch after a pause");
+    if (xbar.outstanding_peak > xbar.credit_limit)
+      fail($sformatf("%0d flits outstanding at the crossbar across a pause of DISPATCH_EN, XBAR_CREDITS %0d",
+                     xbar.outstanding_peak, xbar.credit_limit));
+    else
+      note($sformatf("at most %0d flits outstanding across the pause, %0d tokens dispatched", xbar.outstanding_peak,
+                     tokens.size()));
+    if (tokens[7].last_flit_cycle < 0)
+      fail("dispatch did not resume after the pause");
+    check_counters("after a dispatch pause");
+    xbar.credit_delay = 2;
   endtask
 
   // ------------------------------------------------------------------
@@ -1985,6 +2042,10 @@ module kw_tb;
 
   task automatic test_scan();
     int low_cycles;
+    int shortest;
+    int longest;
+    int overtaken;
+    bit error;
     max_cycles = 40000;
     start_run();
     regulator.rise_cycles = 10;
@@ -2027,6 +2088,203 @@ module kw_tb;
       send(random_token(5'(i), rand_range(1, 4), 0));
     wait_idle(4000, "traffic after scan_mode");
     check_counters("after scan_mode");
+
+    regulator.fall_cycles = 10;
+    power_off();
+    note("APB read overtaken by rst_n in scan mode, in each of 12 pclk cycles");
+    shortest = 1000;
+    longest = 0;
+    overtaken = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      scan_access_reset(offset, error);
+      overtaken += int'(error);
+      if (apb.last_cycles < shortest)
+        shortest = apb.last_cycles;
+      if (apb.last_cycles > longest)
+        longest = apb.last_cycles;
+    end
+    note($sformatf("%0d of 12 reads ended with pslverr, and each read after rst_n took %0d to %0d pclk cycles",
+                   overtaken, shortest, longest));
+    scan_without_ack();
+    scan_return_flood();
+  endtask
+
+  task automatic wait_ack(bit level, int timeout, string when);
+    int waited = 0;
+    while (pmu_cmb_ack !== level && waited < timeout) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pmu_cmb_ack !== level)
+      fail($sformatf("pmu_cmb_ack not %0b after %0d cycles %s", level, timeout, when));
+  endtask
+
+  function automatic bit [31:0] capability_value();
+    return {8'd0, 8'd1, 8'(RX_DEPTH), 8'(lanes)};
+  endfunction
+
+  // Enter scan mode, shift once the supply is acknowledged, and read CAPABILITY
+  // with rst_n falling in the given pclk cycle of the read. Leave scan mode
+  // inside that reset, then hold rst_n alone for its minimum length. The
+  // register file acts only on a request seen low since its reset, so a request
+  // still high at that point would leave every later access without pready.
+  task automatic scan_access_reset(int offset, output bit overtaken);
+    bit [31:0] value;
+    bit error;
+    wait_ack(0, 400, "before scan_mode");
+    @(posedge clk);
+    scan_mode <= 1;
+    wait_ack(1, 400, "in scan_mode");
+
+    // shift
+    scan_en <= 1;
+    repeat (32) begin
+      @(posedge clk);
+      scan_in <= 16'(rand32());
+    end
+    scan_en <= 0;
+    scan_in <= '0;
+    clocks(4);
+
+    // read with rst_n falling during it
+    @(posedge pclk);
+    fork
+      apb.access(0, REG_CAPABILITY, 32'h0, value, error);
+      begin
+        pclocks(offset);
+        #(real'(rand_range(0, 99)) * 0.1);
+        rst_n = 0;
+      end
+    join
+    overtaken = error;
+    if (!error && !apb.last_aborted && value != capability_value())
+      fail($sformatf("CAPABILITY read overtaken by rst_n in pclk cycle %0d returned 0x%08h without pslverr", offset,
+                     value));
+
+    // leave scan mode in reset
+    clocks(4);
+    @(posedge clk);
+    scan_mode <= 0;
+    #(engine_reset_ns());
+    rst_n = 1;
+
+    // An access in the first cycle after rst_n may still end with pslverr. The
+    // next one must complete normally.
+    apb.access(0, REG_CAPABILITY, 32'h0, value, error);
+    if (!error && !apb.last_aborted && value != capability_value())
+      fail($sformatf("CAPABILITY read in the first cycle after rst_n returned 0x%08h (offset %0d)", value, offset));
+    pclocks(4);
+    apb.access(0, REG_CAPABILITY, 32'h0, value, error);
+    if (error || value != capability_value() || apb.last_cycles < 6 || apb.last_cycles > 10)
+      fail($sformatf("CAPABILITY read after rst_n following scan_mode: pslverr %0b, 0x%08h, %0d pclk cycles (offset %0d)",
+                     error, value, apb.last_cycles, offset));
+  endtask
+
+  // Raise scan_mode while the regulator withholds its acknowledge, with
+  // returns arriving. VDD_CMB is not up, so the block must look as with the
+  // combine side off: each return dropped with one credit, no result, nothing
+  // counted as unmatched and the clamps held.
+  task automatic scan_without_ack();
+    bit [31:0] off_before;
+    bit [31:0] off_after;
+    bit [31:0] unmatched;
+    bit [31:0] results;
+    bit [31:0] status;
+    int valid_cycles;
+    int ack_cycles;
+    int request_low;
+    bit window_done;
+    note("scan_mode with the acknowledge withheld and returns arriving");
+    wait_ack(0, 400, "before scan_mode");
+    reg_read(REG_CNT_RX_OFF, off_before);
+    regulator.rise_cycles = 1000000;
+    xbar.scan_returns_sent = 0;
+    xbar.scan_credits_seen = 0;
+    xbar.scan_return_gap = 5;
+    @(posedge clk);
+    scan_mode <= 1;
+    xbar.scan_returns = 1;
+
+    // watch the ports while the counters are read
+    valid_cycles = 0;
+    ack_cycles = 0;
+    request_low = 0;
+    window_done = 0;
+    fork
+      begin
+        clocks(300);
+        xbar.scan_returns = 0;
+        clocks(8);
+        reg_read(REG_CNT_RX_OFF, off_after);
+        reg_read(REG_CNT_RX_UNMATCHED, unmatched);
+        reg_read(REG_CNT_RESULTS, results);
+        reg_read(REG_PWR_STATUS, status);
+        window_done = 1;
+      end
+      while (!window_done) begin
+        @(posedge clk);
+        valid_cycles += int'(src_out_valid);
+        ack_cycles += int'(pmu_cmb_ack);
+        request_low += int'(!pmu_cmb_req);
+      end
+    join
+    if (ack_cycles > 0)
+      fail("bench: the regulator acknowledged while told to withhold");
+    if (request_low > 0)
+      fail($sformatf("pmu_cmb_req low in %0d cycles of scan_mode", request_low));
+    if (valid_cycles > 0)
+      fail($sformatf("src_out_valid high in %0d cycles of scan_mode before pmu_cmb_ack", valid_cycles));
+    if (xbar.scan_credits_seen != xbar.scan_returns_sent)
+      fail($sformatf("%0d credits on xbar_rx_credit for %0d returns in scan_mode before pmu_cmb_ack",
+                     xbar.scan_credits_seen, xbar.scan_returns_sent));
+    if (off_after[15:0] - off_before[15:0] != 16'(xbar.scan_returns_sent))
+      fail($sformatf("CNT_RX_OFF rose by %0d for %0d returns in scan_mode before pmu_cmb_ack",
+                     off_after[15:0] - off_before[15:0], xbar.scan_returns_sent));
+    if (unmatched[15:0] != 16'd0 || results != 32'd0)
+      fail($sformatf("CNT_RX_UNMATCHED %0d and CNT_RESULTS %0d in scan_mode before pmu_cmb_ack", unmatched[15:0],
+                     results));
+    if (status[4] || status[2:0] != 3'd0)
+      fail($sformatf("PWR_STATUS 0x%02h in scan_mode before pmu_cmb_ack, expected state 0 with the clamps held",
+                     status[5:0]));
+    note($sformatf("%0d returns dropped with %0d credits before pmu_cmb_ack", xbar.scan_returns_sent,
+                   xbar.scan_credits_seen));
+
+    // let the acknowledge rise, then leave scan mode and reset
+    regulator.rise_cycles = 10;
+    wait_ack(1, 400, "after the regulator was let go");
+    clocks(20);
+    leave_scan("after scan_mode without an acknowledge", 8, 6);
+  endtask
+
+  // With the combine side on, hold a return on xbar_rx in every cycle of scan
+  // mode. The ports carry no protocol there, so far more arrive than the
+  // receive buffer holds, and no assertion inside the block may fire on them.
+  task automatic scan_return_flood();
+    note("returns in every cycle of scan_mode with the combine side on");
+    xbar.scan_returns_sent = 0;
+    xbar.scan_return_gap = 0;
+    @(posedge clk);
+    scan_mode <= 1;
+    xbar.scan_returns = 1;
+    clocks(200);
+    xbar.scan_returns = 0;
+    clocks(4);
+    note($sformatf("%0d returns sent in scan_mode", xbar.scan_returns_sent));
+    leave_scan("after returns in scan_mode", 16, 8);
+  endtask
+
+  // leave scan mode, reset the engine alone and run traffic
+  task automatic leave_scan(string when, int first_tag, int count);
+    @(posedge clk);
+    scan_mode <= 0;
+    apply_reset(1, 0, engine_reset_ns(), 0.0);
+    pclocks(8);
+    check_reset_registers(when);
+    power_on();
+    for (int i = 0; i < count; i++)
+      send(random_token(5'(first_tag + i), rand_range(1, 4), 0));
+    wait_idle(4000, {"traffic ", when});
+    check_counters(when);
   endtask
 
   // ------------------------------------------------------------------

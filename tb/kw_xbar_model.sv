@@ -50,6 +50,14 @@ module kw_xbar_model (
   int stale_sent;
   longint drop_sent_cycle = -1;
   int drop_credit_delay;
+  int outstanding_peak;
+
+  // returns driven while scan_mode is high, outside the credit protocol
+  bit scan_returns;
+  int scan_return_gap;
+  int scan_gap_left;
+  int scan_returns_sent;
+  int scan_credits_seen;
 
   // backlog seen by the workload figures
   bit offered;
@@ -80,6 +88,8 @@ module kw_xbar_model (
       xbar_tx_credit <= 0;
       xbar_rx_valid <= 0;
       offered = 0;
+      if (rst_n && scan_mode)
+        scan_return();
     end else begin
       receive_flit();
       return_credit();
@@ -104,6 +114,8 @@ module kw_xbar_model (
     if (outstanding >= credit_limit)
       fail($sformatf("flit sent on xbar_tx with no credit left (%0d held, limit %0d)", outstanding, credit_limit));
     outstanding++;
+    if (outstanding > outstanding_peak)
+      outstanding_peak = outstanding;
     credit_due.push_back(next_credit_time());
     token = dispatch_seen(xbar_tx_tag, xbar_tx_dest, xbar_tx_flit, xbar_tx_combine, xbar_tx_data, copy_index);
     if (token == null)
@@ -203,6 +215,27 @@ module kw_xbar_model (
     return_seen(item.tag, item.expert, item.flit, item.combine, item.data);
     if (item.gap > 0 || inject.size() == 0)
       drop_sent_cycle = cycle;
+  endtask
+
+  // Offer a return in scan mode with the combine bit set, whatever credits the
+  // block has granted, and count the credits that it gives back.
+  task automatic scan_return();
+    if (xbar_rx_credit)
+      scan_credits_seen++;
+    if (!scan_returns)
+      return;
+    if (scan_gap_left > 0) begin
+      scan_gap_left--;
+      return;
+    end
+    xbar_rx_valid <= 1;
+    xbar_rx_combine <= 1;
+    xbar_rx_tag <= 5'(scan_returns_sent);
+    xbar_rx_expert <= 3'(scan_returns_sent);
+    xbar_rx_flit <= 3'(scan_returns_sent / 8);
+    xbar_rx_data <= {8{rand32()}};
+    scan_returns_sent++;
+    scan_gap_left = scan_return_gap;
   endtask
 
   // move every held return to the injection queue in the given order
