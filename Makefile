@@ -4,18 +4,22 @@ NUM_CORES ?= 6
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/kwango_moe.toml
 
-.PHONY: all test ci model-test bench signoff-front early floorplan-check model signoff signoff-final own-checks clean layout-picture placement-picture
+.PHONY: all test ci model-test scan-entry bench signoff-front early floorplan-check model signoff signoff-final own-checks clean layout-picture placement-picture
 
 all: test
 
 # Run the checks that CI runs
 test: ci
 
-ci: model-test signoff-front early floorplan-check
+ci: model-test scan-entry signoff-front early floorplan-check
 
 # Test the reference model
 model-test:
 	$(PYTHON) -m pytest -q model/tests
+
+# Simulate scan entry with VDD_CMB off and an APB access after rst_n from an unknown state (Icarus, four-state)
+scan-entry:
+	bash scripts/scan_entry_sim.sh
 
 # Run sign-off on the sources and the placed database: lock, design, bench, coverage, mutants, placement and goals
 # The die area goal is measured by the placement check, on the legalized global placement.
