@@ -166,8 +166,9 @@ does not exist yet.
    * - R4-5
      - The plan did not say whether ``scan_mode`` releases the clamps of ``scan_out_cmb`` or that scan needs VDD_CMB.
      - medium
-     - The RTL already forces the clamp enable, the region reset and the region clock gate open while ``scan_mode``
-       is 1 (specification, Clamps and crossings). The integration notes state that scan shift needs the region powered.
+     - The RTL opens the clamp enable, the region reset and the region clock gate while ``scan_mode`` and the
+       ``pmu_cmb_ack`` pin are both 1 (specification, Clamps and crossings). The integration notes state that scan
+       shift needs the region powered.
      - ``scripts/scan_shift_sim.sh`` through all 16 chains, and ``+test=scan``
    * - R4-6
      - Yosys ``clockgate`` removes a flop's enable and keeps its synchronous reset. A flop whose reset has priority

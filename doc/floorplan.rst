@@ -12,18 +12,16 @@ Outline
 -------
 
 The flow measures the cell and macro area of each side after the scan flops have been swapped in, before the outline
-is made. Bumps sit on a 50 um grid from the die's origin. The sides are tried on steps of ``KW_OUTLINE_STEP``
-(10 um). Among those outlines the flow takes the one that brings the core nearest 54% utilization at an aspect ratio
-near 1.5, leaving out any outline whose region would start above 68%. The band can never be lower than a dispatch
-SRAM with a row segment under it, so the always-on side starts far below the target and the region far above it. The
-core keeps 1.08 um (20 sites, 4 rows) inside the die for the pins.
+is made. Bumps sit on a 50 um grid from the die's origin, and the die is a whole number of bump sites in each
+direction, so a copy takes exactly the area of its sites on the switch's bump grid. Among those outlines the flow
+takes the one that brings the core nearest 54% utilization at an aspect ratio near 1.5, leaving out any outline whose
+region would start above 68%. The band can never be lower than a dispatch SRAM with a row segment under it, so the
+always-on side starts far below the target and the region far above it. The core keeps 1.08 um (20 sites, 4 rows)
+inside the die for the pins. ``make_bump_map.py``, ``pdn.tcl``, the floorplan check and the hand-off check accept
+whole sites only.
 
-An outline qualifies when its north or east edge stops short of a whole site, as long as the edge lies within half a
-pitch of the last row or column of bump centres and every pad of that row or column lies inside the core. The bump
-map then keeps the same sites. ``make_bump_map.py``, ``pdn.tcl`` and the floorplan check apply the same rule. With
-``KW_OUTLINE_STEP=50`` (one pitch) only dies of whole bump sites are tried. For this netlist those give 150 x 250 um
-and 50.4% at the start, or 150 x 200 um and about 62% with the region near 79%, neither within 54 +- 3%. The 10 um step
-gives 150 x 240 um and 52.5%, whose top row of pads (y 217 to 233 um) lies inside the core.
+No outline of whole sites meets the target for this netlist: 150 x 250 um starts at 50.4% and 150 x 200 um at 62%.
+The flow takes 150 x 250 um, and the starting utilization stays an open item.
 
 .. list-table:: Measured areas (scan flops included, taps and repair excluded)
    :header-rows: 1
@@ -48,11 +46,11 @@ gives 150 x 240 um and 52.5%, whose top row of pads (y 217 to 233 um) lies insid
      - size
      - note
    * - die
-     - 150 x 240 um
-     - 3 x 5 bump sites, the top row's pads 7 um inside the north edge, aspect ratio 1.6
+     - 150 x 250 um
+     - 3 x 5 bump sites, aspect ratio 1.67
    * - core
-     - 147.80 x 237.60 um at (1.08, 1.08)
-     - 52.5% utilization at the start
+     - 147.80 x 247.59 um at (1.08, 1.08)
+     - 49.5% utilization at the start
    * - always-on band
      - full width, 58.32 um tall
      - dispatch SRAM (42 um), 2 um halo and 14 um of rows
@@ -63,12 +61,11 @@ gives 150 x 240 um and 52.5%, whose top row of pads (y 217 to 233 um) lies insid
      - 11.99 um
      - ``kw_ret_front``
    * - combine region ``CMB``
-     - 127.82 x 179.28 um at (9.072, 59.40)
-     - 61.4% utilization at the start
+     - 127.82 x 189.27 um at (9.072, 59.40)
+     - 57.6% utilization at the start
 
 A 150 x 200 um die would put the core at 62% but the region at 79%, so the taller die is used. The always-on side
-then starts at 35.7%, because its logic is small next to the band that the dispatch SRAMs need. The utilizations are
-those of ``scripts/utilization.py`` on the floorplan of run util240.
+then starts at 34%, because its logic is small next to the band that the dispatch SRAMs need.
 
 Combine region
 --------------

@@ -15,11 +15,6 @@ and routes again only the nets that the repair changed or crossed. The whole sig
 back. The block is still not signed off against its specification, because two of the project's own checks miss:
 clock skew and starting utilization. Figures that rest on the SRAMs' typical-only views are marked as estimates.
 
-The flow's outline has since moved to 150 x 240 um: the same 3 x 5 bump sites, with the north edge 10 um short of a
-fifth whole row and the top row's pads 7 um inside it, so that the core starts at 52.5% utilization. No hand-off views
-have been made of that outline yet, so everything below still describes release 1.1. For the next release, keep a
-copy's origin on the top's bump grid as before; at a pitch of 250 um in y, 10 um stays free above each copy.
-
 Placing the block
 -----------------
 
@@ -383,11 +378,12 @@ The block has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Bits 0 to 1
 ``clk``, bits 12 to 14 always-on chains on ``clk`` and bit 15 the always-on chain on ``pclk``. The floorplan document
 (Scan) gives their lengths. The region's chains leave the region through its clamps. Test a copy as follows:
 
-#. Set ``scan_mode``. It opens every clock gate, passes the clamps, releases the region reset and forces
-   ``pmu_cmb_req`` high, whatever state the power controller is in.
-#. Wait until the regulator has raised ``pmu_cmb_ack``, so that VDD_CMB is on.
+#. Set ``scan_mode``. It forces ``pmu_cmb_req`` high, whatever state the power controller is in.
+#. Wait until the regulator has raised ``pmu_cmb_ack``, so that VDD_CMB is on. Only then do the clamps pass, the region
+   reset release and the region clock gate open. Hold ``pmu_cmb_ack`` high until ``scan_mode`` falls.
 #. Raise ``scan_en`` and shift at 100 MHz on both ``clk`` and ``pclk``, with the tester's 4 ns budget on every port.
-#. Lower ``scan_mode`` and reset the block with ``rst_n`` before functional use. ``pmu_cmb_req`` then follows the
+#. Lower ``scan_mode`` and reset the block with ``rst_n`` before functional use. ``rst_n`` alone also clears the APB
+   slave's handshake, whatever the shift left in it, so ``prst_n`` is not needed. ``pmu_cmb_req`` then follows the
    controller again, and the regulator may cut VDD_CMB.
 
 Only shift is constrained (mode ``scan_shift``). Capture at speed is not covered by the views.

@@ -48,8 +48,8 @@ What each reset does alone:
 * ``rst_n`` alone resets the dispatch path, the return front end, the register file, the power controller and the combine
   region. Every token in flight is lost, and the dispatch buffer contents are left as they were but are marked free. The
   combine side comes out of reset off and clamped, and the power controller then waits for ``pmu_cmb_ack`` to be low
-  before it can accept a new power-up request. The dispatch credit counter is reloaded from ``XBAR_CREDITS`` (which is
-  itself reset to 16) and ``xbar_rx_credit`` grants the receive buffer depth (8) again, so the crossbar port, which shares
+  before it can accept a new power-up request. The count of flits outstanding at the crossbar is cleared, ``XBAR_CREDITS``
+  is reset to 16 and ``xbar_rx_credit`` grants the receive buffer depth (8) again, so the crossbar port, which shares
   ``rst_n``, must reset its credit counters too. While ``rst_n`` is low and for up to 4 ``pclk`` cycles after it rises, every
   APB access completes at once with ``apb_pslverr`` high and no effect.
 * ``prst_n`` alone resets the APB slave. An access in progress is abandoned (its effect on the register file is either done
@@ -62,7 +62,8 @@ What each reset does alone:
 No port accepts a transfer while the logic behind it is in reset. ``src_in_ready``, ``src_out_valid``,
 ``xbar_tx_valid`` and ``xbar_rx_credit`` are low from the third ``clk`` edge after ``rst_n`` falls until at least the
 third ``clk`` edge after it rises (one edge more or less, from the synchronizer), and ``apb_pready`` answers only with an
-error as above.
+error as above. ``apb_pready`` is low from the third ``pclk`` edge after ``prst_n`` falls (one edge more or less) until
+``prst_n`` rises.
 
 Streams
 -------
@@ -121,8 +122,9 @@ Dispatch to the crossbar (east edge)
 
 ``xbar_tx_valid``, ``xbar_tx_data[255:0]``, ``xbar_tx_dest[2:0]`` (expert), ``xbar_tx_tag[4:0]``, ``xbar_tx_flit[2:0]``,
 ``xbar_tx_combine``, all outputs from registers, and the input ``xbar_tx_credit``. Each cycle with ``xbar_tx_valid`` high
-sends one flit and spends one credit. Each cycle with ``xbar_tx_credit`` high returns one. The credit counter starts at
-``XBAR_CREDITS``. The credit round trip is the crossbar's delay from a flit on ``xbar_tx`` to its credit on
+sends one flit and spends one credit. Each cycle with ``xbar_tx_credit`` high returns one. The block counts the flits
+outstanding at the crossbar, sent and not yet credited, and sends a flit only while that count is below ``XBAR_CREDITS``.
+A credit that arrives with no flit outstanding is ignored. The credit round trip is the crossbar's delay from a flit on ``xbar_tx`` to its credit on
 ``xbar_tx_credit``, plus 4 cycles in the block. With ``XBAR_CREDITS`` at least the round trip, dispatch runs at full
 rate. A copy is the eight flits of a token, flit 0 to 7 in order, for one expert. Copies of one token leave in
 ascending expert order without interleaving, and tokens leave in the order of their headers. ``xbar_tx_combine`` is the
@@ -171,8 +173,9 @@ are 32 bits wide, with bits [1:0] of the address ignored.
      - ``XBAR_CREDITS``
      - RW
      - 16
-     - [5:0] dispatch credits, 1 to 63. Loaded into the credit counter while ``DISPATCH_EN`` is 0, which discards
-       credits still in flight, so change it only when every credit is back. Writing 0 stops dispatch.
+     - [5:0] flits that the crossbar holds, 1 to 63. Dispatch keeps the flits outstanding at or below it whatever
+       ``DISPATCH_EN`` does. A value below the flits outstanding holds dispatch until enough credits are back, and 0
+       stops it.
    * - 0x00C
      - ``PWR_STATUS``
      - RO
@@ -184,6 +187,7 @@ are 32 bits wide, with bits [1:0] of the address ignored.
      - W1C
      - 0
      - [0] header error, [1] return dropped while off, [2] return unmatched, [3] power-up done, [4] power-down done
+       (state 5 to 0)
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
@@ -198,7 +202,7 @@ are 32 bits wide, with bits [1:0] of the address ignored.
      - ``CNT_TOKENS``
      - RO
      - 0
-     - [31:0] tokens let through by the parser
+     - [31:0] tokens let through by the parser, error tokens included
    * - 0x024
      - ``CNT_RESULTS``
      - RO
@@ -222,7 +226,7 @@ are 32 bits wide, with bits [1:0] of the address ignored.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its enable, one cycle after the bit. It is driven
 from a register in the ``clk`` domain. Writing 1 to a status bit in the same cycle as its event leaves it set. Writes
-to read-only registers are ignored without an error. ``CNT_RESULTS`` counts when the ninth flit of a result leaves.
+to read-only registers are ignored without an error. Bits outside the fields read 0 and ignore writes. ``CNT_RESULTS`` counts when the ninth flit of a result leaves.
 ``DISPATCH_EN`` at 0 also stops the buffer writes and reads of tokens already inside the block.
 
 Power states (``PWR_STATUS[2:0]``): 0 off, 1 waiting for the acknowledge to rise, 2 region reset, 3 on, 4 draining,
@@ -251,8 +255,8 @@ Power and test
      - scan shift enable
    * - ``scan_mode``
      - in
-     - test mode. Opens every clock gate, the clamps and the region reset, and forces ``pmu_cmb_req`` high. While it
-       is high, the stream, crossbar and APB outputs follow whatever state the registers hold and carry no protocol.
+     - test mode. Forces ``pmu_cmb_req`` high. While ``pmu_cmb_ack`` is high as well, it opens the clamps and the
+       region clock gate and releases the region reset. While ``scan_mode`` is high, the stream, crossbar and APB outputs follow whatever state the registers hold and carry no protocol.
        Reset the block with ``rst_n`` after ``scan_mode`` falls, before functional use.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
@@ -261,7 +265,7 @@ Power and test
 The regulator handshake is four-phase. The block raises ``pmu_cmb_req`` only while the synchronized ``pmu_cmb_ack`` is low,
 and counts the side as on only after it has seen ``pmu_cmb_ack`` high, and as off only after it has seen it low again. The
 regulator must keep VDD_CMB stable while ``pmu_cmb_ack`` is high. A test program must wait for ``pmu_cmb_ack`` to rise after
-``scan_mode`` is set, before it shifts.
+``scan_mode`` is set, before it shifts, and hold it high through the shift.
 
 Outcomes where requests meet
 ----------------------------
@@ -297,7 +301,7 @@ Outcomes where requests meet
        slot and the flit waits one slot
    * - one dispatch credit
      - the last credit and a flit
-     - with no credit left, ``src_in`` and the buffer stop. A cut-through flit leaves in the second cycle after the
+     - with no credit left, the buffer stops, and ``src_in`` stops once two data flits wait in the parser. A cut-through flit leaves in the second cycle after the
        credit returns, and a flit read from the buffer in the third.
    * - one register
      - an APB write and a hardware event on ``IRQ_STATUS`` in the same cycle

@@ -119,8 +119,8 @@ What the protocol model leaves out
 * Cycle timing. The pipeline model covers the accumulator schedule, and cut-through and throughput are measured by the
   testbench.
 * The clamps and the region clock gate, which appear only as the region being reset and cleared.
-* Scan forcing. ``scan_mode`` opens the clamps, releases the region reset and forces ``pmu_cmb_req``, which is a test
-  mode and not part of the protocol. The scan shift simulation covers it.
+* Scan forcing. ``scan_mode`` forces ``pmu_cmb_req`` and, once ``pmu_cmb_ack`` is high, opens the clamps and
+  releases the region reset, which is a test mode and not part of the protocol. The scan shift simulation covers it.
 * A header waiting on ``src_in`` for a busy tag. The model lets the source offer another header instead. The liveness
   property requires every tag to become free, so a waiting header is always accepted in the end.
 * A header record still in flight when the next header is accepted, which the RTL's timing excludes (the record takes

@@ -34,8 +34,8 @@ controller is low. No isolation cell is inserted for it.
 Bumps
 -----
 
-Bump sites lie on a 50 um grid from the die's origin. The 150 x 240 um die stops 10 um short of a fifth whole row,
-and every pad of the top row still lies inside the core (floorplan document, Outline). The map is ``flow/bumps/bump_map.csv``, written by ``flow/bumps/make_bump_map.py`` from the
+Bump sites lie on a 50 um grid over the whole die, whose outline the floorplan aligns to the grid, so that every
+site lies wholly inside. The map is ``flow/bumps/bump_map.csv``, written by ``flow/bumps/make_bump_map.py`` from the
 die size, the region's box and the peak current of VDD and VDD_CMB from the static IR estimate. A site whose 16 um
 pad lies wholly over the region carries VDD_CMB or VSS, a site clear of the region carries VDD or VSS, and a site
 whose pad crosses the region's edge carries VSS. Power and ground alternate as a checkerboard on each side, and the
@@ -48,7 +48,7 @@ that the site's side cannot carry. The present map has column feeds in row D (``
 corners of the top row, where the checkerboard would put VDD_CMB. The static IR estimate decided both (see Static
 IR estimate).
 
-.. list-table:: Bumps on the 150 x 240 um die (the same sites as on the earlier 150 x 250 um die)
+.. list-table:: Bumps on the 150 x 250 um die
    :header-rows: 1
 
    * - row
@@ -204,9 +204,7 @@ at the densest logic (under 0.8 mV). The load is:
 * M8 and M9 at 0.4 ohm a square, the sign-off value, and M5 to M7 at the platform's values.
 
 Every figure below is an estimate. Each comes from ``ir_estimate.py`` on the grid of ``2_floorplan.odb`` of the
-flow as it was before the outline moved to 150 x 240 um (150 x 250 um, band 58.32 um, region 127.82 x 189.27 um,
-standard cells not yet placed), written as DEF. The estimate was not repeated on the 150 x 240 um outline; sign-off's
-drop on that outline is in the README. The
+flow (150 x 250 um, band 58.32 um, region 127.82 x 189.27 um, standard cells not yet placed), written as DEF. The
 load is that of the netlist of the same run, 8,542 always-on and 43,871 region instances.
 
 .. list-table:: Estimated static drop at peak load, present map

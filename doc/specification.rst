@@ -44,7 +44,8 @@ tag is combine busy, a header is checked on the pins before it is taken in, and 
 cycles each.
 A returning flit takes 16/LANES cycles in the lanes. The block is built with 4 lanes (see Sizes), so a returning flit
 takes 4 cycles, and sustained top-4 traffic with the combine side on is limited to one dispatched flit every 4 cycles
-once all 32 tags are live.
+once all 32 tags are live. The combine-rate target, a ratio of at most 1.05 between the cycles a returning flit takes
+and the lanes' 16/LANES, applies to the 4-lane product.
 
 The first flit of the first copy leaves on ``xbar_tx`` at most 5 cycles after the token's header was on ``src_in``,
 without contention.
@@ -295,14 +296,17 @@ Power sequences
 No header is taken in during states 1, 2, 4 and 5, and a header taken in just before such a state waits in the parser
 until state 0 or 3. A header let through in state 0 or 6 is dispatched with ``xbar_tx_combine`` low and sends no
 record. A header let through in state 3 sends a record and marks its tag combine busy. A header waiting in the parser
-is never let through in state 4, so the drain check needs no term for it.
+is never let through in state 4, so the drain check needs no term for it. A drain does not end while ``DISPATCH_EN``
+is 0 and a token let through in state 3 still has copies to send.
 
 Clamps and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
 The clamps are ``AND2x2_ASAP7_75t_R`` gates on VDD whose second input is the clamp pass signal, driven from an always-on
-register. In ``scan_mode`` the clamps pass, the region reset is released, the region clock gate is open and
-``pmu_cmb_req`` is high, so the region's chains can shift through the clamps with the rail on.
+register. ``scan_mode`` forces ``pmu_cmb_req`` high. Only while the ``pmu_cmb_ack`` pin is high as well do the clamps
+pass, the region reset release and the region clock gate open, so the clamps stay closed and the region stays reset
+and unclocked until VDD_CMB is up. The pin itself qualifies them, because its synchronizer is on a scan chain and
+would change during the shift. The region's chains then shift through the open clamps with the rail on.
 
 The clock-domain crossings are the APB handshake and the asynchronous inputs ``rst_n``, ``prst_n`` and ``pmu_cmb_ack``,
 each through a two-stage ``kw_sync``. The handshake's request carries address, write flag and write data, which are held
@@ -363,3 +367,19 @@ Changes after the freeze:
        registers into their read ports and added 11 unreset copies of those registers. The copies start apart from
        the originals after power-up, which the sign-off rtl check of run ``full-3`` found as 3 differences from the
        RTL in cycle 2561.
+   * - ``kw_replicator.sv``
+     - The replicator counts the flits outstanding at the crossbar whatever ``DISPATCH_EN`` is, and grants against
+       ``XBAR_CREDITS`` less that count.
+     - The count was reloaded from ``XBAR_CREDITS`` in every cycle with ``DISPATCH_EN`` at 0, so a pause with flits
+       at the crossbar let dispatch overfill it. Testbench run ``dispatch`` fails on the earlier RTL.
+   * - ``kw_apb.sv``
+     - The handshake's request and busy flops clear whenever the ``clk`` domain is seen in reset.
+     - A request left high by scan shift survived ``rst_n``, and the APB port then never answered. ``make scan-entry``
+       fails on the earlier RTL.
+   * - ``kw_pwr_ctrl.sv``, ``kwango_moe.sv``
+     - In ``scan_mode`` the clamps, region reset and region clock gate open only while ``pmu_cmb_ack`` is high.
+     - ``scan_mode`` alone opened them while VDD_CMB was still off. ``make scan-entry`` fails on the earlier RTL.
+   * - every module with assertions
+     - Assertions are disabled while ``scan_mode`` is high.
+     - Capture in ``scan_mode`` can leave any state, and a legal scan sequence stopped the simulation. Testbench run
+       ``scan`` fails on the earlier RTL.

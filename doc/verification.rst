@@ -253,11 +253,16 @@ on RTL commit ``6e91aac``.
    * - ``dispatch``
      - the first flit on ``xbar_tx`` at most 5 cycles after the header, back-to-back top-1 (9 cycles a token) and top-4
        (33 cycles a token) bursts at the crossbar model's largest credit round trip, the stop at zero credits and the
-       restart in the cycle after a credit, ``DISPATCH_EN``, copy order and ``xbar_tx_combine``
+       restart in the cycle after a credit, ``DISPATCH_EN``, copy order and ``xbar_tx_combine``. ``DISPATCH_EN``
+       cleared and set again while all 16 credits are at a crossbar that keeps each for 400 cycles: the flits
+       outstanding, which the crossbar model counts, must never pass ``XBAR_CREDITS``, and every flit must arrive
      - passes
    * - ``scan``
-     - ``scan_mode`` holding ``pmu_cmb_req`` high and opening the clamps, the region reset and every clock gate, and
-       ``scan_out`` low in the RTL
+     - ``scan_mode`` holding ``pmu_cmb_req`` high, and ``scan_out`` low in the RTL. An APB read of ``CAPABILITY``
+       overtaken by ``rst_n`` in scan mode in each of 12 ``pclk`` cycles, then ``rst_n`` alone: the next read takes 6 to
+       10 ``pclk`` cycles. ``scan_mode`` while the regulator withholds its acknowledge, with returns arriving: every
+       return dropped with its credit, no result and no unmatched count. Returns held on ``xbar_rx`` through scan mode
+       with the combine side on, then ``rst_n``, power-up and traffic, with every RTL assertion enabled
      - passes
 
 Four-state simulation of the netlist
@@ -314,6 +319,37 @@ The copy with the flop clocked from ``clk`` never finishes the case. It waits at
 limit of 20,000 cycles, about 660 s of the script's 1,200 s time-out, so on a slower machine it can time out, which
 fails the script.
 
+Scan entry in four-state RTL simulation
+---------------------------------------
+
+The testbench is two-state, starts from zeros and sees only the ports, so it cannot reach the state that a scan shift
+leaves, and an open clamp in front of an unpowered region looks the same to it as a closed one. ``make scan-entry``
+(``scripts/scan_entry_sim.sh``, Icarus, about a second, part of ``make test``) runs two RTL benches in four states:
+
+* ``kw_apb_xstart_tb.sv`` builds the APB slave, the register file and both reset synchronizers as the top wires them.
+  Every flop starts unknown and ``prst_n`` is never asserted. After an 80 ns ``rst_n``, reads of ``CAPABILITY`` and
+  ``FORMAT_WAIT`` and a write with read-back of ``FORMAT_WAIT`` must each complete in 6 to 10 ``pclk`` cycles. A
+  second round sets the handshake's request high with busy low, the state that a shift can leave, and repeats them.
+* ``kw_scan_entry_tb.sv`` runs ``kwango_moe`` with a stand-in for ``kw_cmb`` (``kw_cmb_rail_model.sv``) whose
+  outputs are unknown while ``pmu_cmb_ack`` is low. With the combine side off, ``scan_mode`` is held for 400 cycles
+  while the regulator withholds its acknowledge. Every clamp output must stay 0, no output port but ``scan_out`` may
+  be unknown, the region reset must stay asserted and the region clock must not toggle. The acknowledge then rises,
+  ``scan_mode`` falls, and an APB read after ``rst_n`` must complete.
+
+The script fails on a missing tool, a compile error, a time-out or a missing result line, and when the number of
+clamps that the bench names differs from the ``kw_clamp`` instances in ``kwango_moe.sv``. Its limits are these.
+Icarus takes the else branch of ``if`` on an unknown, so an unknown start can pass where one concrete state fails,
+which is why the request-high round is set by hand. Only one ``pclk`` phase and one ``rst_n`` timing are run. The
+stand-in counts the rail as on exactly while ``pmu_cmb_ack`` is high. ``scan_en`` stays low, and with ``scan_en``
+high the region clock gate's test enable ungates ``cmb_clk`` into the unpowered region whatever ``pmu_cmb_ack`` is
+(the clamps and region reset stay closed), so the scan procedure raises ``scan_en`` only after the acknowledge.
+Icarus ignores the RTL's assertions, which the testbench runs.
+
+Between the fall of ``scan_mode`` and ``rst_n`` the block runs from whatever the shift left. The ports are not
+defined in that window: with returns left in the receive buffer and ``rst_n`` 40 cycles late, the testbench saw 9
+and 10 return credits granted. The scan procedure therefore resets the block before functional use, and the
+testbench resets it at once.
+
 Mutants that the ports cannot show
 ----------------------------------
 
@@ -325,11 +361,16 @@ catch them. They stay as survivors, for the reasons below, which follow from the
 
    * - mutant
      - why no port shows it
-   * - enable of the region clock gate held high, or inverted ``scan_mode`` in ``region_clock_en | scan_mode``
+   * - enable of the region clock gate held high
      - The enable is low only in power states 0, 1, 5 and 6, and only after the region has been reset and emptied by
        a power-down or ``rst_n``. A clock that keeps running then clocks a region that is held in reset behind closed
-       clamps, which costs power only. In ``scan_mode`` with the enable low, the region is idle, so a stopped clock
-       gives the same zeros at the open clamps. Every power-up resets the region for 16 cycles in either case.
+       clamps, which costs power only. Every power-up resets the region for 16 cycles in either case.
+   * - clamp pass signal held high
+     - Outside states 3 and 4, and in ``scan_mode`` before ``pmu_cmb_ack`` rises, the region is held in reset, so every
+       clamped valid, event and idle output is 0 whether the clamps pass or not, and the result data are read only
+       with their valid. In the RTL the region has no unpowered state, so
+       only the four-state simulation of the netlist, which forces the region's outputs unknown while the rail is
+       off, can show an open clamp (its first self-test).
    * - reset value of one entry of the matcher's per-tag count of formatted rows
      - The count is read only for a live tag, and every record clears the count of its tag before the tag is live.
    * - one bit of the formatter's priority mask inverted

@@ -47,7 +47,7 @@ stage. Its figures are in the first column below for comparison.
 |---|---|---|---|---|
 | dispatch cut-through | at most 5 cycles | 3 cycles | 3 cycles | bench `+test=workload` (sign-off) |
 | dispatch rate, top-4 burst | at most 1.05 cycles a flit | 1.031 | 1.031 | bench `+test=workload` (sign-off) |
-| combine rate, returning flit at 4 lanes | ratio at most 1.05 | 4.137 cycles (ratio 1.034) | ratio 1.034 | bench `+test=workload` (sign-off) |
+| combine rate, returning flit (the target applies to the 4-lane product) | ratio at most 1.05 | 4.137 cycles (ratio 1.034) | ratio 1.034 | bench `+test=workload` (sign-off) |
 | setup slack, every mode and corner | not negative | +32.2 ps (func, slow) | +23.0 ps (func, slow) | sign-off |
 | hold slack, every mode and corner | not negative | +0.4 ps (func and scan_shift, fast) | +7.9 ps (every mode, fast) | sign-off |
 | slew, capacitance, fanout | within the limits | met | met | sign-off |
