@@ -96,8 +96,8 @@ flow-%:
 # Repairs timing and electrical misses with the parasitics of the last whole sign-off run of ECO_FROM, routes only
 # the changed nets, then writes the stock final report and GDS of the variant. Repair runs one pass a timing mode:
 # the flow's constraints first (slew, capacitance, setup and hold), then hold in each of sign-off's modes.
-# ECO_STEP=route starts again from the repaired database, after a detailed route that stopped on DRT-1231 and listed
-# the nets to route as well; ECO_STEP=passes runs the repair passes alone.
+# A detailed route that stops on DRT-1231 lists the nets to route as well, and the route runs once more from the
+# repaired database; ECO_STEP=route does the same by hand, and ECO_STEP=passes runs the repair passes alone.
 ECO_FROM ?= base
 ECO_SIGNOFF ?= build/signoff/kwango_moe
 ECO_SETUP_MARGIN ?= 10
@@ -140,11 +140,15 @@ eco:
 	  cp $(FLOW_RESULTS)/6_0_eco_flow.sdc $(FLOW_RESULTS)/6_0_eco.sdc; \
 	fi
 	test "$(ECO_STEP)" != passes || exit 0; \
-	/usr/bin/time -v -o $(FLOW_LOGS)/6_0_eco_route.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_route KW_ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) > /dev/null; \
-	grep "^eco route: \|^\[ERROR\|^Error" $(FLOW_LOGS)/6_0_eco_route.log; \
-	grep "Elapsed (wall\|Maximum resident" $(FLOW_LOGS)/6_0_eco_route.time; \
-	grep -q "^eco route: written" $(FLOW_LOGS)/6_0_eco_route.log && \
+	for attempt in 1 2; do \
+	  /usr/bin/time -v -o $(FLOW_LOGS)/6_0_eco_route.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route KW_ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) > /dev/null; \
+	  grep "^eco route: \|^\[ERROR\|^Error" $(FLOW_LOGS)/6_0_eco_route.log; \
+	  grep "Elapsed (wall\|Maximum resident" $(FLOW_LOGS)/6_0_eco_route.time; \
+	  grep -q "^eco route: written" $(FLOW_LOGS)/6_0_eco_route.log && break; \
+	  grep -q "FLW-0945" $(FLOW_LOGS)/6_0_eco_route.log && test $$attempt = 1 || exit 1; \
+	  echo "eco: detailed route stopped on DRT-1231, routing once more with the listed nets"; \
+	done && \
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc && \
 	$(ORFS) do-6_report && \
 	$(ORFS) do-gds

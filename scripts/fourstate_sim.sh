@@ -218,7 +218,7 @@ scan_outputs = {(name, pin) for name, inputs, outputs in readers for pin in outp
 
 # Find the clamp register and the region clock gate
 settings = argparse.Namespace(region="u_cmb", group="CMB", always_on_supply=ON_SUPPLY, switched_supply=OFF_SUPPLY,
-                              bypass_port=["scan_mode"], control_unit="u_pwr_ctrl")
+                              bypass_port=["scan_mode", "pmu_cmb_ack"], control_unit="u_pwr_ctrl")
 registers = check_clamps.analyse(netlist, odb, settings)["registers"]
 if len(registers) != 1:
     sys.exit(f"the clamps are held by {len(registers)} registers, not one")
