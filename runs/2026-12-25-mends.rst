@@ -140,6 +140,12 @@ Own checks
    clock_tree_check: fast: skew 100.2 ps, earliest u_parser.g_slice[3].skid_q[61]$_DFFE_PP_/CLK at 154.9 ps (limit 80)
    check_clamps: self-test: 5 of 5 mutants caught
    scan_shift_sim: 11643 of 11643 scan flops on the chains
+   fourstate: rail off in 1418 watched cycles, 278 clamp outputs at 0 and 278 nets from the region unknown
+   vt_share: SLVT 4.73% (limit 28%)
+   utilization: all 50.4% (target 54 +- 3) OUTSIDE
+
+Clock supply, clamps, scan shift, the four-state simulation (all three self-tests caught) and SLVT share pass; the
+clock tree and utilization fail, as listed in ``signoff/pending``.
 
 On the database before the ECO stage the four-state simulation first stopped with ``the clamps are held by 0
 registers, not one``: its tracer of the clamp control admitted only ``scan_mode`` as a port, and the control now
@@ -155,3 +161,19 @@ Other runs
 * The SRAM power tool row was tried an eighth time, with ``macro_mw.fakeregfile_64x64 = -1.70`` on full-14's routed
   database (``signoff run --only power``): refused with the same message, ``fakeregfile_64x64 must be a macro of the
   layout, with a power above zero``.
+
+Record figures
+--------------
+
+The whole sign-off from the clone failed ``record`` on three figures that moved from those recorded for release 1.1:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 590, recorded as 588 (within 0.02)
+   fail exceptions: 28, recorded as 27 (within 0.02)
+   fail wire_length_um: 4.6537e+05, recorded as 4.7522e+05 (within 9.5e+03)
+
+The extra exception is the scan shift case analysis on ``pmu_cmb_ack``, and the wire length is that of the new
+route. ``signoff run -D variant=eco --only routing,exceptions --record`` on the same database wrote the three into
+``runs/signoff.csv``. A second whole run for the verdict, from the project tree, had not finished at the time of
+this record.

@@ -4,11 +4,11 @@ Kwango-MoE is the mixture-of-experts dispatch and combine engine of one accelera
 takes tokens from the port's link layer, sends each token's chunk to up to four of eight experts through the crossbar,
 multiplies the experts' outputs by their gating weights, sums them in FP32 and returns the rounded BF16 chunk to the
 source. The combine side sits on its own switched supply, VDD_CMB. The block is one flat level, `kwango_moe`, in ASAP7
-at 850 MHz, 150 x 240 um (release 1.1: 150 x 250 um), with 10 SRAMs, 4 combine lanes, 148 inferred clock gates and 51,330 cells at synthesis.
+at 850 MHz, 150 x 250 um, with 10 SRAMs, 4 combine lanes, 148 inferred clock gates and 51,330 cells at synthesis.
 
 <img src="doc/layout.png" alt="routed layout" width="180">
 
-The picture shows the routed block of release 1.1 from its GDS, signal layers M2 to M7 only: the combine region
+The picture shows the routed block of run `full-14` (the ECO's database) from its GDS, signal layers M2 to M7 only: the combine region
 with its four accumulator SRAMs along the north edge, the always-on band with the dispatch SRAMs in the south, and
 the columns. The SRAMs are the empty rectangles, crossed by the grid's M5 and M7 straps.
 
@@ -31,14 +31,16 @@ measure are missed:
   The sixth found H-tree buffers that the tree builder had pushed off the accumulator SRAMs to the far side from
   their leaves. Placing them between driver and loads, then balancing the leaves, gave 94.0 ps of skew at global
   route (about 78.5 ps once extracted, an estimate). It has not been routed, so it stays off.
-* starting utilization, 50.4% against 54 +- 3%. No die of whole 50 um bump sites gives the gated netlist a core
-  between 51% and 57% (150 x 250 um gives 50.4%, 150 x 200 um 62%), because the always-on band that the dispatch
-  SRAMs need is mostly empty. The flow can now take an outline whose north or east edge stops short of a whole site
-  while every pad stays on the die (`KW_OUTLINE_STEP`, one pitch by default; record `runs/2026-12-24-outline.rst`).
-  A 150 x 240 um die starts at 52.5%, and the flow now takes it by default (see below).
+* starting utilization, 50.4% against 54 +- 3%. The die is a whole number of 50 um bump sites, because each copy
+  takes whole sites of the switch's bump grid, and no such die gives the gated netlist a core between 51% and 57%
+  (150 x 250 um gives 50.4%, 150 x 200 um 62%), because the always-on band that the dispatch SRAMs need is mostly
+  empty. A die stopping 10 um short of a fifth row of sites (150 x 240 um, 52.5%, record
+  `runs/2026-12-24-outline.rst`) was tried and dropped: a copy still takes 150 x 250 um of the switch, so only the
+  denominator changed.
 
-The SRAM power stands open as a tool row (sign-off adds only a positive power to a macro). Clock skew and the SRAM
-power are in `signoff/pending`; utilization left that list once main's flow met it (below). The RTL is frozen at `33b3421`, with one change since (the specification's RTL freeze section).
+The SRAM power stands open as a tool row (sign-off adds only a positive power to a macro). Clock skew, utilization and the SRAM
+power are in `signoff/pending`. The RTL is frozen at `33b3421`, with the changes since listed in the specification's
+RTL freeze section.
 
 Release 1.0 (run `full-9`, tag `v1.0`, record `runs/2026-12-23-release.rst`) had the tree of run `full-7` and no ECO
 stage. Its figures are in the first column below for comparison.
@@ -67,26 +69,43 @@ stage. Its figures are in the first column below for comparison.
 
 ## Since release 1.1
 
-Main's flow now tries outlines on a 10 um step (`KW_OUTLINE_STEP=10`, commit `3942ccc`) and takes a die of
-150 x 240 um: the same 3 x 5 bump sites, the north edge 10 um short of a fifth whole row, and the top row's pads 7 um
-inside it. The core starts at **52.5%** utilization, within 54 +- 3% (`scripts/utilization.py` on the floorplan of
-run `full-13`, a `make signoff` from a clean clone, whose floorplan and placement have the same checksums as run
-`util240`'s). The ECO stage on `util240`'s route (run `eco240`, from the project tree at `1f8b502`) and the whole sign-off of its database passed 28
-checks and failed only `record`, whose die and core areas were those recorded for 150 x 250 um; they were renewed with
-`--record` and `runs/signoff.csv` committed. That run read setup +33.6 ps, hold +5.7 ps, DRC and LVS clean, IR drop
-1.912% and 74.74 mW (both estimates). The whole sign-off of `util240`'s routed database itself, without the ECO stage
-(`signoff run -D variant=util240 -j 4`, from the project tree at `1f8b502`), ended after the renewal: **SIGNOFF PASS**,
-29 checks (setup +33.4 ps, hold +2.0 ps, DRC 0, IR drop 1.912%, 74.75 mW). A second whole run of `eco240` with the
-renewed figures had not finished when this page was written. The project's own checks on `util240`'s database pass except the clock tree (341.4 ps and 117.6 ps at the slow corner, 249.3 ps and 95.4 ps at the fast one): clock
-supply, clamps, scan shift through all 16 chains, four-state simulation, SLVT share and utilization. Record
-`runs/2026-12-24-outline.rst`.
+Main mends four faults of the RTL of release 1.1 (commit `9ddbe41`, record `runs/2026-12-25-mends.rst`, the
+specification's RTL freeze section):
 
-Not yet done on this outline: one `make signoff` from a clean checkout to the end (run `full-13` lost its detailed
-route to the out-of-memory handler, beside two probes of the clock tree), `make handoff`, and a release. Until those,
-release 1.1 is the block to integrate.
+* a pause of dispatch (`DISPATCH_EN` cleared and set) with flits at the crossbar reloaded the credit count, so
+  dispatch could overfill the crossbar. The block now counts the flits outstanding whatever `DISPATCH_EN` is.
+* a request left high by a scan shift survived `rst_n`, and the APB port then never answered. `rst_n` alone now clears
+  the handshake.
+* `scan_mode` opened the clamps, released the region reset and ungated the region clock before VDD_CMB was up. They
+  now open in scan mode only while `pmu_cmb_ack` is high.
+* the RTL's assertions fired on legal scan sequences. They are disabled while `scan_mode` is high.
 
-Clock skew stays open (`signoff/pending`). The sixth attempt is in the flow, off by default
-(`KW_CLOCK_BUFFER_PLACE=1 KW_CLOCK_BALANCE=1`, record `runs/2026-12-25-clock-buffers.rst`).
+Each has a test that fails on the earlier RTL and passes now: testbench runs `dispatch` and `scan`, and
+`make scan-entry` (four-state RTL simulation). The flow again takes only dies of whole bump sites (150 x 250 um), so
+starting utilization is open again at 50.4%.
+
+Run `full-14` is `make signoff NUM_CORES=8` from a clean clone of `9ddbe41`, 150 x 250 um (record
+`runs/2026-12-25-mends.rst`). The flow routed with 0 violations. The ECO stage's route stopped on `DRT-1231` at one
+scan-enable pin, as it had once before, and was finished by hand with `ECO_STEP=route` (1,325 nets, 0 violations);
+the ECO rule now repeats that route once by itself, which no run has exercised yet. The whole sign-off of the ECO's
+database from that clone passed 27 checks and failed only `record`, because three figures recorded from release 1.1
+had moved: 28 timing exceptions against 27 (the scan shift constraints now hold `pmu_cmb_ack`), 590 excepted
+endpoints against 588, and 465,370 um of wire against 475,220 um. Setup +22.4 ps, hold +6.0 ps, DRC and LVS clean,
+IR drop 1.823% (12.76 mV) and 74.38 mW on the workload's peak window (both estimates). The three figures were renewed in `runs/signoff.csv` with
+`signoff run --only routing,exceptions --record` on the same database. A second whole run for the verdict, from main's
+tree, was still running when this page was written, so the ECO database has no SIGNOFF PASS on record yet; release
+1.1's SIGNOFF PASS stands for its own RTL only.
+
+The project's own checks on that database (`scripts/own_checks.sh` from main's tree): clock supply, clamps (5 of 5
+mutants caught), scan shift through all 16 chains (11,643 of 11,643 flops), the four-state simulation (9,528 of 9,528
+region flops and 832 of 832 SRAM output bits unknown at power-up, 278 clamp outputs at 0 while the rail is off, all
+three self-tests caught) and SLVT share (4.73%) pass. The clock tree reads 341.2 ps of
+insertion delay and 116.5 ps of skew at the slow corner and 255.1 ps and 100.2 ps at the fast one (spread of late
+arrivals 78.9 ps and 75.5 ps), so clock skew stays open. Starting utilization is 50.4% (region 58.2%).
+
+No release has been made of main. Release 1.1 still carries the four RTL faults above, so a copy integrated from it
+must not pause dispatch with flits at the crossbar, must be reset with `prst_n` as well as `rst_n` after scan, and
+must power the combine side up through `CMB_ON_REQ` before it raises `scan_mode`.
 
 ## Using it
 
@@ -96,12 +115,12 @@ module (`$PYTHON_EXE`) for the layout picture, rumur for the model checks, and P
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests, the flow through a legalized global placement with its checks, sign-off of the sources and that placement (lock, design, bench, coverage, mutants, placement, goals), `signoff run --early` on that database and the floorplan check |
+| `make test` | the CI run: model tests, the four-state scan entry simulations, the flow through a legalized global placement with its checks, sign-off of the sources and that placement (lock, design, bench, coverage, mutants, placement, goals), `signoff run --early` on that database and the floorplan check |
 | `make bench` | the top-level testbench, eleven runs |
+| `make scan-entry` | the four-state RTL simulations of scan entry with the rail off and of the APB slave after `rst_n` alone from an unknown state (Icarus, part of `make test`) |
 | `make model` | the Murphi model checks (outside CI, about 4 minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow, stage by stage, in `build/flow`, through the GDS |
 | `make signoff NUM_CORES=8` | the flow to GDS (variant `base`), sign-off's extraction of it (`--only parasitics`), the ECO stage (variant `eco`), then the whole `signoff run` of the ECO's database in `build/signoff/kwango_moe` and the project's own checks on it (`make signoff-final` repeats these two, `make own-checks` the last); the figures repeat exactly at 8 threads |
-| `make place KW_OUTLINE_STEP=50` | the flow with dies of whole bump sites only (150 x 250 um for this netlist, as in release 1.1); the default step of 10 um lets the north or east edge stop short of a whole site (150 x 240 um) |
 | `make cts KW_CLOCK_BALANCE=1` | the tree stage with the leaf balance of the clock tree, which the release leaves off |
 | `make cts KW_CLOCK_BUFFER_PLACE=1 KW_CLOCK_BALANCE=1` | the tree stage with the H-tree buffers placed between their driver and their loads, then the leaf balance; both off by default until a routed run has them |
 | `make eco FLOW_VARIANT=eco ECO_FROM=base ECO_SIGNOFF=DIR` | repairs the routed database of `ECO_FROM` against sign-off's parasitics in `DIR`, one pass a timing mode (the flow's constraints, then hold in `func_cmb_off`, `scan_shift` and `func`), reroutes only the changed nets and those whose guides they cross, then writes the variant's final report and GDS (`ECO_STEP=passes` runs the repair alone, `ECO_STEP=route` the route alone); the route takes about 26 GB |
