@@ -175,5 +175,6 @@ The whole sign-off from the clone failed ``record`` on three figures that moved 
 
 The extra exception is the scan shift case analysis on ``pmu_cmb_ack``, and the wire length is that of the new
 route. ``signoff run -D variant=eco --only routing,exceptions --record`` on the same database wrote the three into
-``runs/signoff.csv``. A second whole run for the verdict, from the project tree, had not finished at the time of
-this record.
+``runs/signoff.csv``. The second whole run for the verdict, ``signoff run -D variant=eco -j 8`` from the project tree at
+``289a7a7`` on the same database, ended with ``SIGNOFF PASS kwango_moe: 29 passed`` (record 22 of 22, mutants 2 of 2,
+DRC 3 of 3) in about 36 minutes beside other runs. ``make handoff`` has not been run on it.

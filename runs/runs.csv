@@ -77,3 +77,4 @@ eco240,2026-12-25,a77e1cc,whole sign-off run and own checks,4,33.6,0.0,5.7,0,0,5
 util240-whole,2026-12-25,a77e1cc,whole sign-off run,4,33.4,0.0,2.0,0,0,51330,9756.6,signoff run signoff/kwango_moe.toml -D variant=util240 -j 4 from the project tree at 1f8b502 on util240's routed database without the ECO stage: SIGNOFF PASS 29 checks (record passed against the renewed area figures); IR 1.912% and 74.75 mW (estimates); own checks by hand on the same database pass except the clock tree (record 2026-12-24-outline)
 full-14,2026-12-25,9ddbe41,whole sign-off run and own checks,4,22.4,0.0,6.0,0,0,51345,9765.4,make signoff NUM_CORES=8 from a clean clone of 9ddbe41 (mended RTL; 150 x 250 um; utilization 50.4%): tree stage 11332 hold buffers and global route 199; flow route 0 violations; ECO passes added 201 and 21 cells; ECO route stopped on DRT-1231 at one scan-enable pin and make eco ECO_STEP=route finished it (1325 nets; 0 violations; 53 min); whole sign-off from the clone: 27 passed and record failed on three recorded figures (exceptions 28 against 27; excepted endpoints 590 against 588; wire 465370 against 475220 um); IR 1.823% and 74.38 mW (estimates); clock tree 341.2/116.5 ps slow and 255.1/100.2 ps fast (record 2026-12-25-mends)
 full-14-base,2026-12-25,9ddbe41,whole sign-off run (stopped),4,,,-3.7,0,,51345,,signoff run -D variant=base -j 4 on full-14's route before the ECO stage from the project tree: slack failed on hold at the fast corner (scan_in[14] to u_parser.g_slice[0].head_q[7]; up to -3.7 ps in func_cmb_off; 8 endpoints) and the run was stopped; the ECO stage repairs these (record 2026-12-25-mends)
+full-14-whole,2026-12-25,9ddbe41,whole sign-off run,4,22.4,0.0,6.0,0,0,51345,9765.4,signoff run signoff/kwango_moe.toml -D variant=eco -j 8 from the project tree at 289a7a7 on full-14's ECO database after the record figures were renewed: SIGNOFF PASS 29 checks (record 2026-12-25-mends)

@@ -92,9 +92,9 @@ database from that clone passed 27 checks and failed only `record`, because thre
 had moved: 28 timing exceptions against 27 (the scan shift constraints now hold `pmu_cmb_ack`), 590 excepted
 endpoints against 588, and 465,370 um of wire against 475,220 um. Setup +22.4 ps, hold +6.0 ps, DRC and LVS clean,
 IR drop 1.823% (12.76 mV) and 74.38 mW on the workload's peak window (both estimates). The three figures were renewed in `runs/signoff.csv` with
-`signoff run --only routing,exceptions --record` on the same database. A second whole run for the verdict, from main's
-tree, was still running when this page was written, so the ECO database has no SIGNOFF PASS on record yet; release
-1.1's SIGNOFF PASS stands for its own RTL only.
+`signoff run --only routing,exceptions --record` on the same database. The second whole run for the verdict, `signoff run -D
+variant=eco -j 8` from main's tree at `289a7a7` on the same database, gives **SIGNOFF PASS**, 29 checks, with the
+same setup and hold slack. The hand-off views have not been made of it yet.
 
 The project's own checks on that database (`scripts/own_checks.sh` from main's tree): clock supply, clamps (5 of 5
 mutants caught), scan shift through all 16 chains (11,643 of 11,643 flops), the four-state simulation (9,528 of 9,528
