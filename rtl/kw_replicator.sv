@@ -52,6 +52,7 @@ module kw_replicator (
   logic         credit_in_q;
   logic [5:0]   outstanding_q;
   logic [5:0]   credit_q;
+  logic         over_q;
 
   logic         read_active_q;
   logic [4:0]   read_tag_q;
@@ -85,7 +86,7 @@ module kw_replicator (
 
   // Grant the port and a credit
   // A credit returned in the previous cycle is spent at once, before it
-  // reaches the counter.
+  // reaches the counter, while over_q is low.
   logic         credit_back;
   logic [5:0]   outstanding_next;
   logic [6:0]   free_next;
@@ -93,7 +94,7 @@ module kw_replicator (
   logic         read_issue;
   logic         take;
 
-  assign credit_ok = (credit_q != 6'd0) | credit_back;
+  assign credit_ok = (credit_q != 6'd0) | (credit_back & ~over_q);
   assign port_free = ~read_active_q & ~pending_valid_q;
   assign cut_allow = dispatch_en & port_free & credit_ok;
   assign read_issue = dispatch_en & read_active_q & credit_ok;
@@ -103,9 +104,11 @@ module kw_replicator (
   // The count of flits at the crossbar goes on whatever DISPATCH_EN is, so a
   // pause neither forgets flits still there nor drops credits that return
   // during it. The free count is XBAR_CREDITS less the flits outstanding
-  // after this edge, and zero while that is not positive, so lowering
-  // XBAR_CREDITS holds dispatch until enough credits are back. A credit with
-  // no flit outstanding is a crossbar fault and is ignored.
+  // after this edge, and zero while that is not positive. over_q marks flits
+  // outstanding above XBAR_CREDITS; while it is high a returned credit is not
+  // spent at once, so a value below the flits outstanding holds dispatch until
+  // fewer than that value are outstanding, and 0 stops it. A credit with no
+  // flit outstanding is a crossbar fault and is ignored.
   assign credit_back = credit_in_q & (outstanding_q != 6'd0);
   assign outstanding_next = outstanding_q + {5'd0, take} - {5'd0, credit_back};
   assign free_next = {1'b0, credits_init} - {1'b0, outstanding_next};
@@ -115,10 +118,12 @@ module kw_replicator (
       credit_in_q <= 1'b0;
       outstanding_q <= 6'd0;
       credit_q <= 6'd16;
+      over_q <= 1'b0;
     end else begin
       credit_in_q <= xbar_tx_credit;
       outstanding_q <= outstanding_next;
       credit_q <= free_next[6] ? 6'd0 : free_next[5:0];
+      over_q <= free_next[6];
     end
   end
 
@@ -283,7 +288,7 @@ module kw_replicator (
   one_source : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(cut_valid && (pending_valid_q || read_issue)));
   credit_kept : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(take && !credit_ok));
   pending_copies : assert property (@(posedge clk) disable iff (rst_q || scan_mode) pending_slice_q == {4{pending_valid_q}});
-  credit_bound : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(take && !credit_back && (outstanding_q >= $past(credits_init))));
+  credit_bound : assert property (@(posedge clk) disable iff (rst_q || scan_mode) !(take && (({1'b0, outstanding_q} - {6'd0, credit_back}) >= {1'b0, $past(credits_init)})));
   cut_copies : assert property (@(posedge clk) disable iff (rst_q || scan_mode) cut_valid_slice == {4{cut_valid}});
 
 endmodule
