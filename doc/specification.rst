@@ -368,10 +368,12 @@ Changes after the freeze:
        the originals after power-up, which the sign-off rtl check of run ``full-3`` found as 3 differences from the
        RTL in cycle 2561.
    * - ``kw_replicator.sv``
-     - The replicator counts the flits outstanding at the crossbar whatever ``DISPATCH_EN`` is, and grants against
-       ``XBAR_CREDITS`` less that count.
-     - The count was reloaded from ``XBAR_CREDITS`` in every cycle with ``DISPATCH_EN`` at 0, so a pause with flits
-       at the crossbar let dispatch overfill it. Testbench run ``dispatch`` fails on the earlier RTL.
+     - The replicator counts the flits outstanding at the crossbar whatever ``DISPATCH_EN`` is, grants against
+       ``XBAR_CREDITS`` less that count, and spends a credit in the cycle after it returns only while the flits
+       outstanding before it were not above ``XBAR_CREDITS``.
+     - A pause of ``DISPATCH_EN`` with flits at the crossbar, or ``XBAR_CREDITS`` lowered below the flits
+       outstanding while credits returned, let dispatch overfill the crossbar, and 0 did not stop it. Testbench run
+       ``dispatch`` fails on each earlier RTL.
    * - ``kw_apb.sv``
      - The handshake's request and busy flops clear whenever the ``clk`` domain is seen in reset.
      - A request left high by scan shift survived ``rst_n``, and the APB port then never answered. ``make scan-entry``

@@ -255,7 +255,12 @@ on RTL commit ``6e91aac``.
        (33 cycles a token) bursts at the crossbar model's largest credit round trip, the stop at zero credits and the
        restart in the cycle after a credit, ``DISPATCH_EN``, copy order and ``xbar_tx_combine``. ``DISPATCH_EN``
        cleared and set again while all 16 credits are at a crossbar that keeps each for 400 cycles: the flits
-       outstanding, which the crossbar model counts, must never pass ``XBAR_CREDITS``, and every flit must arrive
+       outstanding, which the crossbar model counts, must never pass ``XBAR_CREDITS``, and every flit must arrive.
+       ``XBAR_CREDITS`` written 0 and 8 with ``DISPATCH_EN`` at 1, tokens waiting and all 63 earlier credits at a
+       crossbar that keeps each for 200 cycles: with 0 no flit may leave in the 400 cycles after the write; with 8 no
+       flit may leave while 8 or more are outstanding, some must leave once fewer are, and dispatch must finish once
+       the value is raised to 16. On the RTL before the mend 120 flits leave in those 400 cycles with 59 to 62
+       outstanding, for either value
      - passes
    * - ``scan``
      - ``scan_mode`` holding ``pmu_cmb_req`` high, and ``scan_out`` low in the RTL. An APB read of ``CAPABILITY``

@@ -1979,6 +1979,77 @@ module kw_tb;
     wait_idle(3000, "tag reuse");
     check_counters("after dispatch");
     dispatch_pause();
+    dispatch_lowered(0);
+    dispatch_lowered(8);
+  endtask
+
+  // Lower XBAR_CREDITS below the flits outstanding while DISPATCH_EN stays 1
+  // and tokens wait. With 63 credits and a round trip of 200 cycles, every
+  // credit is at the crossbar when the write ends and credits then come back
+  // one a cycle. With the new value 0 no flit may leave; with a value N no
+  // flit may leave until fewer than N are outstanding, and then at most N are
+  // outstanding (the crossbar model fails any flit sent at or above its
+  // limit). Dispatch must go on once the value is raised again.
+  task automatic dispatch_lowered(int value);
+    kw_token tokens[$];
+    int flits_before;
+    int sent;
+    note($sformatf("XBAR_CREDITS lowered to %0d with every credit at the crossbar and DISPATCH_EN at 1", value));
+    full_reset();
+    set_credits(63);
+    xbar.credit_delay = 200;
+    send_top4_tokens(8, tokens);
+
+    // write the new value with 40 flits at the crossbar
+    wait_outstanding(40);
+    reg_write(REG_XBAR_CREDITS, 32'(value));
+    if (xbar.outstanding != 63 || cycle - tokens[0].first_flit_cycle >= longint'(xbar.credit_delay))
+      fail($sformatf("bench: %0d flits at the crossbar when the write ended, %0d cycles after the first flit",
+                     xbar.outstanding, cycle - tokens[0].first_flit_cycle));
+    xbar.credit_limit = value;
+    xbar.outstanding_peak = 0;
+
+    // every credit comes back in the next 300 cycles
+    flits_before = dispatched_flits;
+    clocks(400);
+    sent = dispatched_flits - flits_before;
+    note($sformatf("%0d flits sent and %0d outstanding 400 cycles after the write, at most %0d outstanding", sent,
+                   xbar.outstanding, xbar.outstanding_peak));
+    if (value == 0 && sent != 0)
+      fail($sformatf("%0d flits left after XBAR_CREDITS was written 0", sent));
+    if (value > 0 && sent == 0)
+      fail($sformatf("no flit left with XBAR_CREDITS %0d and %0d outstanding", value, xbar.outstanding));
+    if (xbar.outstanding_peak > value)
+      fail($sformatf("%0d flits outstanding with XBAR_CREDITS lowered to %0d", xbar.outstanding_peak, value));
+
+    // raise it again and let the rest go (the model's limit first, since the
+    // block takes the value before the write ends)
+    xbar.credit_limit = 16;
+    reg_write(REG_XBAR_CREDITS, 32'd16);
+    xbar.credit_delay = 2;
+    wait_idle(12000, "dispatch after XBAR_CREDITS was raised");
+    if (tokens[7].last_flit_cycle < 0)
+      fail("dispatch did not go on after XBAR_CREDITS was raised");
+    check_counters("after XBAR_CREDITS was lowered and raised");
+  endtask
+
+  // eight top-4 tokens with consecutive tags
+  task automatic send_top4_tokens(int first_tag, ref kw_token tokens[$]);
+    for (int i = 0; i < 8; i++) begin
+      kw_token token;
+      token = make_token(5'(first_tag + i), 8'h0F);
+      tokens.push_back(token);
+      send(token);
+    end
+  endtask
+
+  // wait up to 200 cycles for the given flits outstanding at the crossbar
+  task automatic wait_outstanding(int count);
+    int waited = 0;
+    while (xbar.outstanding < count && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
   endtask
 
   // Clear and set DISPATCH_EN while every credit is at the crossbar. The
@@ -1986,25 +2057,15 @@ module kw_tb;
   // before the first one comes back, and dispatch must wait for it.
   task automatic dispatch_pause();
     kw_token tokens[$];
-    int waited;
     longint resumed;
     note("DISPATCH_EN cleared and set with every credit at the crossbar");
     full_reset();
     xbar.credit_delay = 400;
     xbar.outstanding_peak = 0;
-    for (int i = 0; i < 8; i++) begin
-      kw_token token;
-      token = make_token(5'(i), 8'h0F);
-      tokens.push_back(token);
-      send(token);
-    end
+    send_top4_tokens(0, tokens);
 
     // wait for dispatch to stop at zero credits
-    waited = 0;
-    while (xbar.outstanding < xbar.credit_limit && waited < 200) begin
-      @(posedge clk);
-      waited++;
-    end
+    wait_outstanding(xbar.credit_limit);
     clocks(8);
     if (xbar.outstanding != xbar.credit_limit)
       fail($sformatf("bench: %0d flits at the crossbar before the pause, expected %0d", xbar.outstanding,

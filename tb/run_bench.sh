@@ -23,6 +23,8 @@ mapfile -t kit_files < <(printf '%s\n' "${kit_files[@]}" | sort -u)
 # build
 echo "run_bench: building in $build"
 mkdir -p "$build"
+# a failed build must not leave an earlier binary to run
+rm -f "$build/obj/Vkw_tb"
 verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-INITIALDLY -Wno-ZERODLY -Wno-TIMESCALEMOD \
   --top-module kw_tb -Mdir "$build/obj" \
