@@ -78,3 +78,5 @@ util240-whole,2026-12-25,a77e1cc,whole sign-off run,4,33.4,0.0,2.0,0,0,51330,975
 full-14,2026-12-25,9ddbe41,whole sign-off run and own checks,4,22.4,0.0,6.0,0,0,51345,9765.4,make signoff NUM_CORES=8 from a clean clone of 9ddbe41 (mended RTL; 150 x 250 um; utilization 50.4%): tree stage 11332 hold buffers and global route 199; flow route 0 violations; ECO passes added 201 and 21 cells; ECO route stopped on DRT-1231 at one scan-enable pin and make eco ECO_STEP=route finished it (1325 nets; 0 violations; 53 min); whole sign-off from the clone: 27 passed and record failed on three recorded figures (exceptions 28 against 27; excepted endpoints 590 against 588; wire 465370 against 475220 um); IR 1.823% and 74.38 mW (estimates); clock tree 341.2/116.5 ps slow and 255.1/100.2 ps fast (record 2026-12-25-mends)
 full-14-base,2026-12-25,9ddbe41,whole sign-off run (stopped),4,,,-3.7,0,,51345,,signoff run -D variant=base -j 4 on full-14's route before the ECO stage from the project tree: slack failed on hold at the fast corner (scan_in[14] to u_parser.g_slice[0].head_q[7]; up to -3.7 ps in func_cmb_off; 8 endpoints) and the run was stopped; the ECO stage repairs these (record 2026-12-25-mends)
 full-14-whole,2026-12-25,9ddbe41,whole sign-off run,4,22.4,0.0,6.0,0,0,51345,9765.4,signoff run signoff/kwango_moe.toml -D variant=eco -j 8 from the project tree at 289a7a7 on full-14's ECO database after the record figures were renewed: SIGNOFF PASS 29 checks (record 2026-12-25-mends)
+full-15,2026-12-25,19a3955,whole sign-off run and own checks,4,30.6,0.0,1.8,0,0,51501,9746.3,make signoff NUM_CORES=8 from a clean clone of 19a3955 (returned credit spent at once only while not over XBAR_CREDITS; 150 x 250 um): tree stage 10895 hold buffers and global route 207; flow route 0 violations; ECO passes added 71 and 45 cells; ECO route 1062 nets 0 violations on the first try in 53 min; whole sign-off from the clone SIGNOFF PASS 28 checks (lock out of reach; record 22 of 22); IR 1.982% and 74.32 mW (estimates); clock tree 339.6/116.8 ps slow and 245.8/93.1 ps fast (record 2026-12-25-credits)
+full-15-whole,2026-12-25,19a3955,whole sign-off run,4,30.6,0.0,1.8,0,0,51501,9746.3,signoff run signoff/kwango_moe.toml -D variant=eco -j 8 from the project tree at a8548aa on full-15's ECO database: SIGNOFF PASS 29 checks (record 22 of 22) (record 2026-12-25-credits)

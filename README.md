@@ -4,11 +4,11 @@ Kwango-MoE is the mixture-of-experts dispatch and combine engine of one accelera
 takes tokens from the port's link layer, sends each token's chunk to up to four of eight experts through the crossbar,
 multiplies the experts' outputs by their gating weights, sums them in FP32 and returns the rounded BF16 chunk to the
 source. The combine side sits on its own switched supply, VDD_CMB. The block is one flat level, `kwango_moe`, in ASAP7
-at 850 MHz, 150 x 250 um, with 10 SRAMs, 4 combine lanes, 148 inferred clock gates and 51,330 cells at synthesis.
+at 850 MHz, 150 x 250 um, with 10 SRAMs, 4 combine lanes, 148 inferred clock gates and 51,501 cells at synthesis (run `full-15`).
 
 <img src="doc/layout.png" alt="routed layout" width="180">
 
-The picture shows the routed block of run `full-14` (the ECO's database) from its GDS, signal layers M2 to M7 only: the combine region
+The picture shows the routed block of run `full-15` (the ECO's database) from its GDS, signal layers M2 to M7 only: the combine region
 with its four accumulator SRAMs along the north edge, the always-on band with the dispatch SRAMs in the south, and
 the columns. The SRAMs are the empty rectangles, crossed by the grid's M5 and M7 straps.
 
@@ -69,11 +69,14 @@ stage. Its figures are in the first column below for comparison.
 
 ## Since release 1.1
 
-Main mends four faults of the RTL of release 1.1 (commit `9ddbe41`, record `runs/2026-12-25-mends.rst`, the
-specification's RTL freeze section):
+Main mends five faults of the RTL of release 1.1 (commits `9ddbe41` and `19a3955`, records
+`runs/2026-12-25-mends.rst` and `runs/2026-12-25-credits.rst`, the specification's RTL freeze section):
 
 * a pause of dispatch (`DISPATCH_EN` cleared and set) with flits at the crossbar reloaded the credit count, so
   dispatch could overfill the crossbar. The block now counts the flits outstanding whatever `DISPATCH_EN` is.
+* `XBAR_CREDITS` lowered below the flits outstanding did not hold dispatch, and 0 did not stop it, because a returned
+  credit was spent at once whatever the value allowed. A returned credit is now spent at once only while the flits
+  outstanding were not above `XBAR_CREDITS`.
 * a request left high by a scan shift survived `rst_n`, and the APB port then never answered. `rst_n` alone now clears
   the handshake.
 * `scan_mode` opened the clamps, released the region reset and ungated the region clock before VDD_CMB was up. They
@@ -81,31 +84,28 @@ specification's RTL freeze section):
 * the RTL's assertions fired on legal scan sequences. They are disabled while `scan_mode` is high.
 
 Each has a test that fails on the earlier RTL and passes now: testbench runs `dispatch` and `scan`, and
-`make scan-entry` (four-state RTL simulation). The flow again takes only dies of whole bump sites (150 x 250 um), so
-starting utilization is open again at 50.4%.
+`make scan-entry` (four-state RTL simulation). The flow takes only dies of whole bump sites (150 x 250 um), so
+starting utilization is open at 50.4%.
 
-Run `full-14` is `make signoff NUM_CORES=8` from a clean clone of `9ddbe41`, 150 x 250 um (record
-`runs/2026-12-25-mends.rst`). The flow routed with 0 violations. The ECO stage's route stopped on `DRT-1231` at one
-scan-enable pin, as it had once before, and was finished by hand with `ECO_STEP=route` (1,325 nets, 0 violations);
-the ECO rule now repeats that route once by itself, which no run has exercised yet. The whole sign-off of the ECO's
-database from that clone passed 27 checks and failed only `record`, because three figures recorded from release 1.1
-had moved: 28 timing exceptions against 27 (the scan shift constraints now hold `pmu_cmb_ack`), 590 excepted
-endpoints against 588, and 465,370 um of wire against 475,220 um. Setup +22.4 ps, hold +6.0 ps, DRC and LVS clean,
-IR drop 1.823% (12.76 mV) and 74.38 mW on the workload's peak window (both estimates). The three figures were renewed in `runs/signoff.csv` with
-`signoff run --only routing,exceptions --record` on the same database. The second whole run for the verdict, `signoff run -D
-variant=eco -j 8` from main's tree at `289a7a7` on the same database, gives **SIGNOFF PASS**, 29 checks, with the
-same setup and hold slack. The hand-off views have not been made of it yet.
+Main's figures come from run `full-15`: `make signoff NUM_CORES=8` from a clean clone of `19a3955` (record
+`runs/2026-12-25-credits.rst`). The flow routed with 0 violations. Sign-off's extraction of that route showed no hold
+miss (+1.7 ps); the ECO stage added 71 cells in its pass on the flow's constraints and 45 in `func_cmb_off`, and its
+route finished 1,062 nets with 0 violations on the first try (the repeat after `DRT-1231` in the ECO rule did not
+run). The whole sign-off of the ECO's database, `signoff run -D variant=eco -j 8` from main's tree at `a8548aa`,
+gives **SIGNOFF PASS**, 29 checks: setup +30.6 ps (func, slow), hold +1.8 ps (func and scan_shift, fast, into the
+result queue SRAM), DRC and LVS clean, IR drop 1.982% (VDD, 13.87 mV) and 74.32 mW on the workload's peak window
+(both estimates, since the SRAM views are typical only). The same run from the clone, where the lock is out of reach,
+passed its 28 checks, `record` among them. The hand-off views have not been made of it.
 
-The project's own checks on that database (`scripts/own_checks.sh` from main's tree): clock supply, clamps (5 of 5
-mutants caught), scan shift through all 16 chains (11,643 of 11,643 flops), the four-state simulation (9,528 of 9,528
-region flops and 832 of 832 SRAM output bits unknown at power-up, 278 clamp outputs at 0 while the rail is off, all
-three self-tests caught) and SLVT share (4.73%) pass. The clock tree reads 341.2 ps of
-insertion delay and 116.5 ps of skew at the slow corner and 255.1 ps and 100.2 ps at the fast one (spread of late
-arrivals 78.9 ps and 75.5 ps), so clock skew stays open. Starting utilization is 50.4% (region 58.2%).
+The project's own checks on that database (`scripts/own_checks.sh` in the clone, with the parasitics of its whole
+sign-off run): clock supply, clamps (5 of 5 mutants caught), scan shift through all 16 chains (11,644 of 11,644
+flops), the four-state simulation (9,528 of 9,528 region flops and 832 of 832 SRAM output bits unknown at power-up, 278 clamp outputs at 0 while the rail is off, all three self-tests caught) and SLVT share (4.82%) pass. The clock tree reads 339.6 ps of
+insertion delay and 116.8 ps of skew at the slow corner and 245.8 ps and 93.1 ps at the fast one (spread of late
+arrivals 80.0 ps and 69.3 ps), so clock skew stays open. Starting utilization is 50.4% (region 58.3%).
 
-No release has been made of main. Release 1.1 still carries the four RTL faults above, so a copy integrated from it
-must not pause dispatch with flits at the crossbar, must be reset with `prst_n` as well as `rst_n` after scan, and
-must power the combine side up through `CMB_ON_REQ` before it raises `scan_mode`.
+No release has been made of main. Release 1.1 still carries the five RTL faults above, so a copy integrated from it
+must change `XBAR_CREDITS` and pause dispatch only with no flits at the crossbar, must be reset with `prst_n` as well
+as `rst_n` after scan, and must power the combine side up through `CMB_ON_REQ` before it raises `scan_mode`.
 
 ## Using it
 
