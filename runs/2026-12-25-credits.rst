@@ -144,7 +144,8 @@ Own checks
    utilization: all 50.4% (target 54 +- 3) OUTSIDE
 
 Clock supply, clamps, scan shift, the four-state simulation (all three self-tests caught, 1,301 s) and SLVT share
-pass; the clock tree and utilization fail, as listed in ``signoff/pending``. The scan flops are one more than in
+pass; the clock tree and utilization fail, as listed in ``signoff/pending``, so ``make signoff`` itself ended with an
+error status after the own checks. The scan flops are one more than in
 full-14, the new ``over_q``.
 
 Other runs
